@@ -1,0 +1,280 @@
+======================
+Design review record
+======================
+
+.. sectnum::
+   :suffix: .
+
+Scope
+=====
+
+The architecture plan of the beam refinement engine was reviewed against its
+requirements before design work began. The reviewers had taken no part in the
+plan. They worked concrete cases through it, recomputed its budgets and
+reported only faults that they could show with a failing case. The first
+review gave findings R1-1 to R1-20. The revised plan was reviewed again, which
+gave R2-1 to R2-6. The plan was fixed in each case, and the fixes are part of
+*Beam refinement engine specification* and *Beam refinement engine interface*.
+
+Covering tests
+==============
+
+Each finding is covered by a run of the testbench or by one of the project's
+scripts. These are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Test
+     - What it does
+   * - workload
+     - Bench run with a sustained stream of full sets. It measures the
+       snapshot interval and the report latency and gives the activity for
+       power.
+   * - cases\_\*
+     - Bench runs on cases written by the reference model, checked bit-exact
+       for results, shifts and frame-error counts. They cover iteration
+       counts 1, 8 and 16, different matrices in the two chains, an all-zero
+       matrix, phase wrap from 63 to 0 and ties in correlation and local
+       search.
+   * - regport
+     - Bench run of the register port with back-to-back requests, every
+       register, codebook reads and quarter writes during accumulation and
+       correlation, the acknowledge latency bound and control writes within a
+       set
+   * - reset_clk
+     - Bench run that asserts ``rst_n`` alone in mid-traffic and in each
+       cycle of a register transfer, at its minimum length, followed by an
+       access in the first cycle after release
+   * - reset_cfg
+     - The same for ``cfg_rst_n`` alone
+   * - reset_both
+     - Both resets at their minimum lengths from a random start state,
+       released in either order
+   * - framing
+     - Bench run with early and missing ``s_axis_tlast``
+   * - Iteration-latency check
+     - Assertion on the RTL that measures each power iteration from its
+       first covariance read to its last normalized element
+   * - Fanout script
+     - Counts the loads of every operand and enable register on the routed
+       netlist
+   * - Stage-slack report
+     - Worst setup slack of each pipeline stage and their spread, after
+       placement and after routing
+   * - Floorplan check
+     - Holds the placed design to the outline, utilization, region density,
+       pin sides, macro orientation, M7 reservation, scan chains and routing
+       layers
+   * - Four-state simulation
+     - Short Icarus run in which no control output may be unknown after
+       reset
+   * - Scan shift simulation
+     - Shifts a pattern through each of the eight chains
+   * - Sign-off timing
+     - Setup and hold of the sign-off command in ``func`` and ``shift`` at
+       the slow and fast corners, with its early run on the placed design
+   * - Sign-off crossing check
+     - Clock-domain crossing check of the sign-off command in both modes
+
+Findings
+========
+
+The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 33 18
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1-1
+     - Five lanes still leave lane 0 with four rows per chain, so an
+       iteration takes 64 + 37 = 101 cycles against a limit of 99. Three
+       lanes pass by only 0.3 cycles.
+     - Serious
+     - Five lanes dropped. The lane count was later fixed at four
+       (R2-4), and the iteration tail is held within 48 cycles, budgeted
+       at 37.
+     - Iteration-latency check
+   * - R1-2
+     - A codebook access held until the set has reported leaves the port
+       without an acknowledge if the stream stops mid-set, and no status
+       read can get through.
+     - Serious
+     - Codebook accesses use the macro cycles that the sequencer leaves
+       free, as read, merge and write.
+     - regport
+   * - R1-3
+     - With alternating chains, chain 1's first row group is ready at cycle
+       86 while chain 0's scaling still reads its y store until cycle 90,
+       so one store is overwritten.
+     - Serious
+     - One y store per chain.
+     - cases\_\*
+   * - R1-4
+     - A ``clk`` reset one edge after the bridge raises its acknowledge
+       leaves a 941 ps pulse, which the 4 ns side sees only sometimes. One
+       stimulus has two outcomes.
+     - Serious
+     - The ``clk`` side's acknowledge and read data follow the handshake
+       through that reset. A request that reached the ``clk`` side
+       completes, and any other waits for the end of the reset.
+     - reset_clk, reset_cfg
+   * - R1-5
+     - Regions not sized from area put 37,000 cells in the lane array at
+       about 79% local density while the east half held little but the
+       codebooks.
+     - Serious
+     - Regions are sized from synthesized area at 60% local density at
+       most. The lane array was widened and the codebooks moved east.
+     - Floorplan check
+   * - R1-6
+     - With the seed lookup (about 110 ps) and the mantissa shift (about
+       370 ps) in separate cycles, the stage-slack spread exceeds 188 ps
+       by construction.
+     - Serious
+     - Stages are cut by delay, not by operation, and depths are checked
+       against the slow Liberty first.
+     - Stage-slack report
+   * - R1-7
+     - Reset assertion reaches the ports a few cycles late, so beats can
+       still be taken after the pin falls.
+     - Minor
+     - The window and its outcome are specified, and the minimum length
+       counts from the end of the window.
+     - reset_clk, reset_cfg
+   * - R1-8
+     - A clock gate that is off blocks a synchronous reset, so the result
+       registers can stay unknown.
+     - Minor
+     - Each gate's enable includes its unit's reset. Registers never read
+       before written carry no reset.
+     - Four-state simulation
+   * - R1-9
+     - ``cfg_rst_n`` can clear the request fields while the ``clk`` side
+       still sees the request.
+     - Minor
+     - The request fields carry no reset and are copied in the first cycle
+       the request is seen.
+     - reset_cfg
+   * - R1-10
+     - Lowering the snapshot count from 64 to 10 after 20 snapshots of a
+       set makes the counter wrap.
+     - Minor
+     - Control values are copied at the first snapshot of a set.
+     - regport
+   * - R1-11
+     - Full scale is +32767 but -32768, so a table mirrored by sign gives
+       unequal weights for opposite phases.
+     - Minor
+     - The specification lists the 17 stored values and the sign rule, and
+       the model uses the same table.
+     - cases\_\*
+   * - R1-12
+     - The structural crossing check fails in ``shift`` through the reset
+       bypass unless that mode has its own entry.
+     - Minor
+     - The reset entry applies to ``func``, and ``shift`` has its own.
+     - Sign-off crossing check, scan shift simulation
+   * - R1-13
+     - Macro pins and output ports have no scan multiplexer, so ``shift``
+       cannot be limited to scan paths.
+     - Minor
+     - Every path is timed at 10 ns in ``shift``, and no exception removes
+       functional paths.
+     - Sign-off timing
+   * - R1-14
+     - The port driver was an RVT cell, while only LVT and SLVT views are
+       loaded.
+     - Minor
+     - ``BUFx2_ASAP7_75t_L`` drives every input.
+     - Sign-off timing
+   * - R1-15
+     - About 600 macro inputs have a 50 ps hold requirement and need two or
+       three delay buffers each, which neither the cell count nor the
+       floorplan allowed for.
+     - Minor
+     - About 1,500 hold buffers are counted and given room on the macros'
+       pin sides.
+     - Sign-off timing
+   * - R1-16
+     - An outline of 168 x 112 um does not fall on the row and site grid.
+     - Minor
+     - 414 rows of 3,105 sites, 167.67 x 111.78 um, which keeps 3:2.
+     - Floorplan check
+   * - R1-17
+     - The 24-load rule also binds the shift amount and mode selects, and
+       the shift alone reaches 64 sinks per lane.
+     - Minor
+     - Copies per lane, split further where needed, with loads counted
+       through buffers and inverters.
+     - Fanout script
+   * - R1-18
+     - One codeword register per lane cannot keep up with four codewords
+       every 16 cycles.
+     - Minor
+     - A next-codeword register in each lane.
+     - workload
+   * - R1-19
+     - The lane multipliers have no free slot for the gain magnitude during
+       correlation.
+     - Minor
+     - A magnitude unit in the quantizer.
+     - workload
+   * - R1-20
+     - It was unclear whether the phase weights are broadcast, which
+       changes the fanout of every lane operand.
+     - Minor
+     - Each lane uses its own codeword's weights in correlation. Only the
+       vector element, and in local search the current phase, are
+       broadcast.
+     - Fanout script
+   * - R2-1
+     - The winning codeword has left the lanes before its gain is known.
+       Reading it again by index for local search can meet a register
+       access, and a rewrite after scoring mixes new phases with the old
+       correlation sum.
+     - Serious
+     - The quantizer holds the scored codewords until compared and keeps
+       the winner's phases and exact correlation. Local search starts from
+       them without reading the macro.
+     - cases\_\*, regport
+   * - R2-2
+     - A codebook write overtaken by a ``clk`` reset can be acknowledged
+       and never stored.
+     - Serious
+     - Only a finished access keeps its acknowledge through ``rst_n``. An
+       unfinished one is performed again from the held request after the
+       reset.
+     - reset_clk
+   * - R2-3
+     - Requests sent back to back can hang the port or lose a write.
+     - Serious
+     - ``reg_req`` in the cycle after ``reg_ack`` is a new request, and the
+       sample taken in the acknowledge cycle is ignored.
+     - regport, with no idle cycle between requests
+   * - R2-4
+     - At three lanes a snapshot takes 192 cycles, over the 128-cycle goal,
+       and the banks and codebooks make eight macros instead of six.
+     - Serious
+     - The lane count is fixed at four. The cell estimate is corrected
+       instead.
+     - workload
+   * - R2-5
+     - Local-search steps of equal gain had no order, so the model and the
+       RTL could take different steps.
+     - Minor
+     - Lowest element first, plus before minus, in the model and the RTL.
+     - cases\_\*
+   * - R2-6
+     - The outcome of a snapshot with an early or missing
+       ``s_axis_tlast`` was not defined.
+     - Minor
+     - Such a snapshot is discarded and not counted, reception restarts
+       after the next ``s_axis_tlast``, and STATUS counts the discard.
+     - framing

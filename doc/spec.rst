@@ -1,0 +1,1059 @@
+=======================================
+Beam refinement engine specification
+=======================================
+
+.. sectnum::
+   :suffix: .
+
+Design
+======
+
+Function
+--------
+
+The beam refinement engine (``beam_refine``) steers the analog beam of the
+modem's two RF chains. Each chain drives a 16-element phase-shifter subarray.
+For each chain the block sums the 16x16 spatial covariance over a set of
+channel-estimate snapshots, finds the dominant eigenvector of that matrix by
+power iteration, and maps the eigenvector to the best of 256 stored
+phase-shifter codewords. A local search then refines the codeword one element
+at a time. The block reports one codeword and its gain per chain.
+
+The block is a flat ASAP7 hard macro with six SRAM macros and about 50,000
+placed standard cells. Its datapath runs on ``clk`` at 941 ps. A register port
+on ``cfg_clk`` sets the control values, reads the status and loads the two
+codebooks. The ports, registers and their behaviour are specified in the
+document *Beam refinement engine interface*.
+
+Four complex multiply-accumulate lanes serve every phase of a refinement.
+The same lanes update the covariance, compute the matrix-vector products of
+the power iteration, correlate codewords and evaluate the local-search steps.
+The normalizer and the quantizer have multipliers of their own.
+Every result is bit-exact against the reference model, which implements the
+arithmetic of section 2.
+
+Units
+-----
+
+The RTL has one module per file. The units and their first cell estimates are
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 62 20
+
+   * - Unit
+     - Function
+     - Estimate (cells)
+   * - ``snapshot_rx``
+     - Stream slave with a two-entry skid buffer, framing check and two
+       snapshot buffers of 32 complex 12-bit estimates
+     - 3,000
+   * - ``mac_lane`` (x4)
+     - Per-lane operand and select copies, covariance narrowing, complex
+       16x16 multiplier, 40-bit accumulator, covariance read-modify-write,
+       current and next codeword registers, phase-to-weight table
+     - 6,500 each
+   * - ``cov_bank`` (x4)
+     - Wrapper of ``fakeregfile_128x64``, two-port, 128 words of 64 bits
+     - macro
+   * - ``vector_file``
+     - Vector registers for both chains (16 complex Q1.15 elements each) and
+       the per-lane broadcast copies
+     - 2,500
+   * - ``normalizer``
+     - One y store per chain, sum of squares, reciprocal square root, scaling
+     - 8,500
+   * - ``quantizer``
+     - Gain magnitude unit, best-codeword tracking, local search, result
+       formatting
+     - 4,000
+   * - ``codebook`` (x2)
+     - Wrapper of ``fakeram_256x128``, single-port, 256 words of 128 bits,
+       one per chain
+     - macro
+   * - ``sequencer``
+     - Phase control, bank and codebook addressing, per-lane enables
+     - 1,500
+   * - ``reg_port``
+     - Register port, clock-domain bridge, control and status registers,
+       codebook access engine
+     - 2,000
+   * - ``result_port``
+     - Result output registers at the east edge
+     - 300
+   * - ``clock_gate``, ``sync_bit``, ``reset_sync``
+     - Wrappers of the kit's clock gate and of the synchronizers
+     - small
+
+The units add up to about 47,800 logic cells. About 1,500 hold buffers on the
+SRAM inputs (section 6.4), the clock tree and timing repair bring the placed
+count near 50,000. This count is an estimate. It is corrected from the first
+synthesis, and the lane count stays as it is.
+
+Lane count
+----------
+
+The lane count is fixed at four. Lane *l* owns the covariance rows *i* with
+*i* mod 4 = *l* of both chains, so each lane holds 2 x 4 x 16 = 128 entries,
+which is exactly one 128-word bank. A snapshot needs 2 x 16 x 16 = 512
+complex multiply-accumulates, which four lanes finish in 128 cycles. A power
+iteration needs 16 x 16 / 4 = 64 dispatch cycles.
+
+Three lanes are rejected. Lane 0 would own six rows of each chain, so a
+snapshot would take 6 x 16 x 2 = 192 cycles and could not be absorbed every
+128 cycles. Lane 0 would also hold 192 entries, so every lane needs two banks, so six
+banks and two codebooks would make eight macros against the six that the
+block is given. Five lanes are rejected too, because lane 0 would still own
+four rows of each chain. Neither the snapshot time nor the iteration would
+shorten, and a seventh macro would be added.
+
+Data formats and arithmetic
+===========================
+
+Notation
+--------
+
+All arithmetic is on integers and is exact unless a narrowing is written out.
+The following operators define every narrowing of the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Operator
+     - Definition
+   * - RNE(*x*, *n*), *n* >= 1
+     - *x* / 2\ :sup:`n` rounded to the nearest integer, ties to the even
+       integer, for positive and negative *x* alike
+   * - RNE(*x*, *n*), *n* <= 0
+     - *x* x 2\ :sup:`-n`, exact
+   * - satS(*x*, *w*)
+     - *x* clamped to [-2\ :sup:`w-1`, 2\ :sup:`w-1` - 1]
+   * - satU(*x*, *w*)
+     - *x* clamped to [0, 2\ :sup:`w` - 1]
+   * - bitlen(*x*)
+     - number of bits of the unsigned integer *x*, with bitlen(1) = 1
+
+A complex value is a pair (I, Q). Where a rule is written for a complex value,
+it applies to I and Q separately.
+
+Snapshots and covariance
+------------------------
+
+A snapshot holds one 12-bit complex estimate *x*\ :sub:`i` per element *i* =
+0 to 15 of each chain. Its beat format is given in *Beam refinement engine
+interface*, section 3.1.
+
+For each chain *c* the block forms the sum over the snapshots of a set:
+
+::
+
+   R_c[i][j] = sum over snapshots of x_i * conj(x_j),   0 <= i, j <= 15
+   I part    = xI_i * xI_j + xQ_i * xQ_j
+   Q part    = xQ_i * xI_j - xI_i * xQ_j
+
+All 256 entries of each chain are stored, not one triangle. The first snapshot
+of a set writes its products and later snapshots add to them, so no clear pass
+is needed. Each product part is at most 2 x 2\ :sup:`22` = 2\ :sup:`23` in
+magnitude, so 64 snapshots stay within 2\ :sup:`29` and the 32-bit sums never
+overflow. An entry is stored as one 64-bit bank word with I in bits 31:0 and
+Q in bits 63:32. Row *i* is held by lane *i* mod 4 at the bank address below.
+
+::
+
+   address = 64 * c + 16 * (i div 4) + j          (7 bits)
+
+Shift and start vector
+----------------------
+
+When the last snapshot of a set has been accumulated, each chain's largest
+real diagonal entry D\ :sub:`c` and its index k\ :sub:`c` are known. On a tie
+the lowest index is taken. The shift s\ :sub:`c` and the narrowed entries
+n\ :sub:`ij` used by the power iteration follow from them.
+
+::
+
+   s_c  = bitlen(D_c) - 15            if D_c > 0
+   s_c  = 0                           if D_c = 0 (all-zero matrix)
+   n_ij = satS(RNE(R[i][j], s_c), 16)
+
+The shift ranges from -14 to 15, because D\ :sub:`c` lies between 1 and
+2\ :sup:`29`. A positive shift is a rounded right shift and a negative one is
+an exact left shift, and in both cases the largest diagonal lands in
+[2\ :sup:`14`, 2\ :sup:`15`). The shift is kept as a 6-bit two's-complement
+value and is readable in the SHIFT register.
+
+An all-zero matrix gives s\ :sub:`c` = 0 and k\ :sub:`c` = 0. Its power
+iteration leaves the start vector unchanged (section 2.5), and correlation and
+local search then run on that vector by the ordinary rules.
+
+The start vector is e\ :sub:`k`, whose element k\ :sub:`c` is (32767, 0)
+while every other element is (0, 0). Vectors are complex Q1.15 with 16-bit I and Q.
+
+Power iteration
+---------------
+
+One iteration of chain *c* computes y = N v, where N is the narrowed matrix and
+v the chain's current vector. Each y\ :sub:`i` is an exact 40-bit complex sum
+of 16 products. Every real product is at most 2\ :sup:`30` in magnitude, so
+each part of the sum stays within 2\ :sup:`35` and cannot overflow.
+
+::
+
+   yI_i = sum over j of (nI_ij * vI_j - nQ_ij * vQ_j)
+   yQ_i = sum over j of (nI_ij * vQ_j + nQ_ij * vI_j)
+
+The iteration count N\ :sub:`it` is 1 to 16 and applies to each chain. The
+chains alternate in the order chain 0 iteration 1, chain 1 iteration 1,
+chain 0 iteration 2, and so on.
+
+Normalizer
+----------
+
+The normalizer scales y to unit length in Q1.15 and writes it back as the new
+v. Its steps are listed below in order.
+
+::
+
+   t_i = satS(RNE(y_i, 12), 24)
+   S   = sum over i of (tI_i^2 + tQ_i^2)            (exact, below 2^48)
+   e   = (bitlen(S) + 1) div 2
+   M   = satU(RNE(S, 2e - 24), 24)                  (in [2^22, 2^24))
+   idx = 32 + M[22:18]   if M[23] = 1
+   idx = M[21:17]        if M[23] = 0
+   r   = seed[idx]
+   two Newton steps, each:
+       a = satU(RNE(r * r, 16), 19)
+       b = satU(RNE(M * a, 24), 19)
+       c = max(0, 196608 - b)                       (3.0 in Q2.16)
+       r = satU(RNE(r * c, 17), 18)
+   v_i = satS(RNE(t_i * r, e + 1), 16)
+
+If S = 0 the vector is written back unchanged. The choice of *e* brings the
+mantissa m = M / 2\ :sup:`24` into [1/4, 1), and r approximates
+2\ :sup:`16` / sqrt(m) in unsigned Q2.16. Because r is close to
+2\ :sup:`16+e` / sqrt(S), the last step gives v\ :sub:`i` close to
+2\ :sup:`15` t\ :sub:`i` / sqrt(S), a unit vector in Q1.15.
+
+The 64-entry seed table holds 18-bit unsigned Q2.16 values. Entries 32 to 63
+cover m in [1/2 + (idx - 32)/64, 1/2 + (idx - 31)/64), and entries 0 to 31
+cover m in [1/4 + idx/128, 1/4 + (idx + 1)/128). Each entry is
+2\ :sup:`16` / sqrt(m\ :sub:`mid`) rounded half-even, where m\ :sub:`mid` is
+the midpoint of its interval, computed at a precision that makes the rounding
+exact. The resulting values are listed below, eight entries per row.
+
+.. list-table::
+   :header-rows: 1
+   :stub-columns: 1
+
+   * - idx
+     - +0
+     - +1
+     - +2
+     - +3
+     - +4
+     - +5
+     - +6
+     - +7
+   * - 0
+     - 130060
+     - 128104
+     - 126234
+     - 124443
+     - 122727
+     - 121079
+     - 119496
+     - 117974
+   * - 8
+     - 116508
+     - 115096
+     - 113734
+     - 112419
+     - 111149
+     - 109921
+     - 108732
+     - 107582
+   * - 16
+     - 106467
+     - 105386
+     - 104337
+     - 103319
+     - 102331
+     - 101370
+     - 100435
+     - 99526
+   * - 24
+     - 98642
+     - 97780
+     - 96941
+     - 96123
+     - 95325
+     - 94547
+     - 93787
+     - 93046
+   * - 32
+     - 91966
+     - 90583
+     - 89261
+     - 87995
+     - 86781
+     - 85616
+     - 84497
+     - 83420
+   * - 40
+     - 82384
+     - 81385
+     - 80422
+     - 79492
+     - 78594
+     - 77726
+     - 76885
+     - 76072
+   * - 48
+     - 75283
+     - 74519
+     - 73778
+     - 73058
+     - 72359
+     - 71679
+     - 71019
+     - 70376
+   * - 56
+     - 69750
+     - 69141
+     - 68548
+     - 67969
+     - 67405
+     - 66855
+     - 66318
+     - 65794
+
+Phase weights
+-------------
+
+A phase state *p* = 0 to 63 stands for the angle 2 pi *p* / 64. Its weight
+w(*p*) = (cos(*p*), sin(*p*)) is read from a quarter-wave table of 17 stored
+values.
+
+::
+
+   s[k] = min(32767, RNE_real(32768 * sin(2 pi k / 64))),   k = 0 .. 16
+
+RNE_real rounds the real value to the nearest integer, ties to even. The
+stored values are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :stub-columns: 1
+
+   * - k
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+   * - s[k]
+     - 0
+     - 3212
+     - 6393
+     - 9512
+     - 12540
+     - 15447
+     - 18205
+     - 20788
+     - 23170
+   * - k
+     - 9
+     - 10
+     - 11
+     - 12
+     - 13
+     - 14
+     - 15
+     - 16
+     -
+   * - s[k]
+     - 25330
+     - 27246
+     - 28899
+     - 30274
+     - 31357
+     - 32138
+     - 32610
+     - 32767
+     -
+
+Full scale 1.0 would be 32768, which does not fit, so s[16] holds 32767. The
+other three quadrants are formed by reflection and negation of the stored
+value, as follows.
+
+::
+
+   sin(p) =  s[p]         for  0 <= p <= 16
+   sin(p) =  s[32 - p]    for 17 <= p <= 32
+   sin(p) = -s[p - 32]    for 33 <= p <= 48
+   sin(p) = -s[64 - p]    for 49 <= p <= 63
+   cos(p) =  sin((p + 16) mod 64)
+
+A negative weight is the negated stored value, so -1.0 is -32767 and not
+-32768. Every weight component therefore lies in [-32767, 32767], and
+w(*p* + 32) = -w(*p*) holds exactly.
+
+Correlation and gain
+--------------------
+
+A codeword is 128 bits. The phase of element *i* is held in bits 8\ *i* + 5
+to 8\ *i*. Bits 8\ *i* + 7 and 8\ *i* + 6 are stored and read back but play no
+part in the arithmetic. Each chain has 256 codewords, indexed 0 to 255.
+
+The correlation of a codeword with the vector v and its gain are computed as
+follows.
+
+::
+
+   cI   = sum over i of (wI(p_i) * vI_i + wQ(p_i) * vQ_i)      (exact, 40 bits)
+   cQ   = sum over i of (wI(p_i) * vQ_i - wQ(p_i) * vI_i)
+   cI'  = satS(RNE(cI, 14), 20)
+   cQ'  = satS(RNE(cQ, 14), 20)
+   gain = satU(RNE(cI'^2 + cQ'^2, 13), 24)
+
+This is c = sum of conj(w(p\ :sub:`i`)) v\ :sub:`i`. For a unit vector the
+correlation stays below 2\ :sup:`32`, so cI' and cQ' stay below
+2\ :sup:`18` and the gain below 2\ :sup:`24`.
+
+The codewords of a chain are scored in index order, starting with index 0 as
+the best. A later codeword replaces the best only if its gain is strictly
+larger, so the lowest index wins a tie. The quantizer keeps the scored
+codewords until they are compared, and for the best one it keeps the index,
+the phases, the exact correlation c and the gain. The codebook is not read
+again after scoring.
+
+Local search
+------------
+
+Local search starts from the best codeword's phases, its exact correlation and
+its gain. A step tries each of the 32 single-element changes of one phase
+state, in the order below, with phases wrapping modulo 64.
+
+::
+
+   (i = 0, +1), (i = 0, -1), (i = 1, +1), (i = 1, -1), ... , (i = 15, -1)
+
+A candidate's correlation is updated exactly from the current one, which
+equals recomputing the whole sum.
+
+::
+
+   c_candidate = c - conj(w(p_i)) * v_i + conj(w(p_i +/- 1)) * v_i
+
+The candidate's gain is formed as in section 2.7. The best candidate is the
+first in the order above with the largest gain. It is taken only if its gain
+is strictly larger than the current gain, and the search ends otherwise. At
+most 16 steps are taken.
+
+The result of a chain is the codeword index found by correlation, the final
+16 phases and the final gain. Its output format is given in *Beam refinement
+engine interface*, section 4.
+
+Schedule
+========
+
+Phases
+------
+
+The sequencer runs a refinement in five phases: accumulation, shift, power
+iteration, correlation and local search. The cycle figures of this section
+are this design's budget, derived from the lane mapping and the pipeline
+depths. They remain a budget until the workload run and the iteration-latency
+check have measured them.
+
+Accumulation
+------------
+
+Each snapshot takes 512 complex products, 128 cycles on four lanes. In each
+cycle every lane reads one word of its own bank, adds the product and writes
+the word back through the bank's second port. The same address comes round
+again only after 128 cycles, so the read-modify-write pipeline has no hazard.
+The block therefore absorbs one snapshot every 128 cycles, and two snapshot
+buffers let the stream deliver the next one during that time. After the
+configured number of snapshots the receiver takes no further beats until both
+results of the set are out.
+
+The shift needs no cycles of its own. Each chain's largest diagonal entry is
+tracked as the diagonal entries of the last snapshot are written.
+
+Iteration latency
+-----------------
+
+In an iteration each lane receives the same vector element v\ :sub:`j` in
+every cycle and multiplies it by its own narrowed bank word, which takes 64
+dispatch cycles. The two chains alternate, so one chain is dispatched while
+the other is normalized. The normalizer keeps one y store per chain, because
+the next chain's first row group arrives before the previous chain's scaling
+has read its own.
+
+One iteration, from the first covariance read to the last normalized element
+written to the vector registers, is limited to 64 + 48 = 112 cycles. The
+steps after the last dispatch cycle are budgeted as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 80 20
+
+   * - Step after the last dispatch cycle
+     - Cycles
+   * - Bank address, read and operand register
+     - 2
+   * - Narrowing
+     - 1
+   * - Complex multiply and combine
+     - 3
+   * - Accumulate
+     - 1
+   * - Sum of squares of the last row group
+     - 4
+   * - Mantissa shift and seed lookup
+     - 2
+   * - Two Newton steps, three dependent two-cycle multiplies each
+     - 12
+   * - Scaling of 16 elements on four multipliers
+     - 10
+   * - Rounding and write to the vector registers
+     - 2
+   * - Total, against a limit of 48
+     - 37
+
+An iteration thus takes 64 + 37 = 101 cycles, 11 cycles inside its limit.
+Because the tail of 37 cycles is shorter than the other chain's 64 dispatch
+cycles, the chains follow each other with no gap.
+
+Correlation and local search
+----------------------------
+
+In correlation each lane scores its own codeword against the broadcast vector
+element, using its own phase-to-weight table. Four codewords take 16 cycles.
+The codebook is read once in four cycles into the lanes' next-codeword
+registers, and the quantizer's magnitude unit forms each gain, so the lane
+multipliers are never needed for it. A chain's 256 codewords thus take
+64 x 16 = 1,024 cycles.
+
+A local-search step sends one element per cycle to three lanes. Lane 0 forms
+the product for the phase plus one, lane 1 for the phase minus one and lane 2
+for the current phase, and lane 3 is idle. A step takes 16 cycles of
+products, the gain and the comparison, about 34 cycles in all.
+
+Report latency
+--------------
+
+The report latency is counted from the cycle in which the last beat of a
+set's last snapshot is accepted to the cycle in which the second result is
+output. At eight iterations it must stay within 6,000 cycles. The worst case
+is budgeted below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 25 15
+
+   * - Phase
+     - Derivation
+     - Cycles
+   * - Update of one buffered and the last snapshot
+     - 2 x 128 + 8
+     - 264
+   * - Eight iterations per chain, chains alternating
+     - 16 x 64 + 37
+     - 1,061
+   * - Correlation of 2 x 256 codewords
+     - 2 x 1,024 + 10
+     - 2,058
+   * - Local search, 16 steps per chain
+     - 2 x 16 x 34
+     - 1,088
+   * - Result output
+     -
+     - 2
+   * - Total
+     -
+     - 4,473
+
+The budget leaves 1,527 cycles, a quarter of the limit, for the pipeline
+depths that the RTL finally needs.
+
+Clocks, resets and modes
+========================
+
+Clocks
+------
+
+The block has two clocks, asynchronous to each other, as listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 24 40
+
+   * - Clock
+     - Period
+     - Uncertainty (setup / hold)
+     - Domain
+   * - ``clk``
+     - 941 ps (1.0627 GHz)
+     - 30 / 8 ps
+     - Datapath, macros, registers and the far side of the bridge
+   * - ``cfg_clk``
+     - 4.0 ns (250 MHz)
+     - 120 / 8 ps
+     - Register port and its side of the bridge
+
+The target of 1.0625 GHz is a period of 941.18 ps, which is rounded down to
+941 ps.
+
+Reset structure
+---------------
+
+Each clock domain has its own active-low reset pin, ``rst_n`` for ``clk`` and
+``cfg_rst_n`` for ``cfg_clk``. The pin passes through a two-stage synchronizer
+in its own domain, for assertion as well as release, and then through one
+registered copy per unit. Every flop of the block is reset synchronously from
+these copies, with three exceptions. The synchronizer stages and the datapath
+registers whose value is never read before it is written carry no reset. The
+bridge's request fields, read data and acknowledge level follow the handshake
+instead (section 4.3). No flop has an asynchronous reset, so every flop
+apart from the synchronizers can be a scan flop. A clock gate's enable
+includes its unit's reset, so that gated registers see the reset.
+
+Effect of each reset
+--------------------
+
+A reset of one domain leaves the other domain running. The effect of each
+reset on the state of the block is listed below. The outcome for traffic at
+the ports is given in *Beam refinement engine interface*, section 7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Reset
+     - Effect
+   * - ``rst_n``
+     - The set in progress is abandoned and gives no result. The snapshot
+       buffers are emptied. CONTROL, STATUS and SHIFT return to their reset
+       values, and the result outputs return to 0. Covariance and codebook
+       contents are kept, and the first snapshot of the next set overwrites
+       the covariance. On the ``clk`` side of the bridge the acknowledge level
+       and the read data are not cleared. They follow the handshake, so an
+       access that had finished keeps its acknowledge. An access that had not
+       finished is dropped and restarted from the held request fields once
+       the reset has ended. No access starts while the reset is in effect.
+   * - ``cfg_rst_n``
+     - The ``cfg_clk`` side of the bridge returns to idle with its request
+       level and ``reg_ack`` at 0. The held request fields carry no reset. An
+       access that had reached the ``clk`` side is completed there. The
+       ``cfg_clk`` side takes no new request until the ``clk`` side has
+       withdrawn its acknowledge.
+   * - Both
+     - The effects of both rows above. Each pin must meet its own minimum
+       length, and the two may be released in either order.
+
+Assertion window and minimum length
+-----------------------------------
+
+Cycles below are counted from the first rising edge of the domain's clock at
+which the pin is low, or high for release. The windows are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - Reset
+     - Port stops accepting
+     - Port may accept again
+   * - ``rst_n``
+     - ``s_axis_tready`` is 0 within 4 ``clk`` cycles. A snapshot not complete
+       by then is discarded.
+     - At most 4 ``clk`` cycles after release
+   * - ``cfg_rst_n``
+     - ``reg_ack`` is 0 within 4 ``cfg_clk`` cycles.
+     - At most 4 ``cfg_clk`` cycles after release
+
+The minimum low time of ``rst_n`` is 48 ``clk`` cycles. It must cover the
+path to every flop and the return of a bridge acknowledge that was raised just
+as the reset arrived, so that the ``clk`` side of the bridge is idle, or holds
+only a request still to be performed, when the reset ends. That return is
+derived below at the worst phase of each synchronizer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step
+     - Time
+   * - Synchronizer and unit copy to every ``clk`` flop, 4 ``clk`` cycles
+     - 3.8 ns
+   * - Acknowledge synchronizer on the ``cfg_clk`` side, 3 ``cfg_clk`` cycles
+     - 12.0 ns
+   * - ``reg_ack`` and fall of the request level, 1 ``cfg_clk`` cycle
+     - 4.0 ns
+   * - Request synchronizer on the ``clk`` side, 3 ``clk`` cycles
+     - 2.8 ns
+   * - Fall of the acknowledge level, 1 ``clk`` cycle
+     - 0.9 ns
+   * - Total, 25 ``clk`` cycles
+     - 23.5 ns
+   * - Minimum, 48 ``clk`` cycles
+     - 45.2 ns
+
+The margin is 23 ``clk`` cycles. It also covers a ``cfg_clk`` slower than the
+nominal 250 MHz down to a period of about 9.4 ns.
+
+The minimum low time of ``cfg_rst_n`` is 8 ``cfg_clk`` cycles. The reset
+reaches every ``cfg_clk`` flop within 4 cycles, and the acknowledge
+synchronizer, which has no reset, holds a settled value 2 cycles later. That is 6
+cycles, which leaves a margin of 2 cycles.
+
+Modes
+-----
+
+The block has two modes, which are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 28 60
+
+   * - Mode
+     - Settings
+     - Use
+   * - ``func``
+     - ``scan_en`` = 0, ``test_mode`` = 0
+     - Operation at the periods of section 4.1
+   * - ``shift``
+     - ``scan_en`` = 1, ``test_mode`` = 1, both clock pins at 10 ns
+     - Scan shift at 100 MHz
+
+In ``shift`` every path is timed at 10 ns, because macro pins and output
+ports have no scan multiplexer in front of them. No exception removes
+functional paths in that mode. Capture is exercised by the scan shift
+simulation and is not a signed-off mode. In ``test_mode`` each reset
+synchronizer is bypassed so that its pin drives the reset directly. The
+clock-crossing entry for the reset applies to ``func``, and ``shift`` has an
+entry of its own for the bypass.
+
+Scan and clock gating
+---------------------
+
+The block has full scan on eight chains with inputs ``scan_in[7:0]`` and
+outputs ``scan_out[7:0]``. Chain 0 holds the ``cfg_clk`` flops and chains 1
+to 7 the ``clk`` flops. Chains 1 to 7 differ in length by at most one flop,
+and all chains are stitched by location. No chain ends on the first stage of
+a synchronizer. The chains are inserted by the flow, so the RTL leaves
+``scan_in`` unused and drives ``scan_out`` to 0.
+
+Clock gates are ASAP7 ``ICGx1_ASAP7_75t_L`` cells behind the ``clock_gate``
+wrapper, with the test enable tied to ``scan_en``.
+
+Floorplan
+=========
+
+Outline
+-------
+
+The outline is a 3:2 rectangle, wider than tall, sized for a starting
+utilization of 53%. Utilization is the area of the standard cells and macros
+over the core area, taken at the floorplan. The die is the core, with no
+margin. The outline is fixed at RTL freeze. Its first figure is derived below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Quantity
+     - Value
+   * - Four banks at 8.36 x 33.60 um
+     - 1,123.6 um\ :sup:`2`
+   * - Two codebooks at 16.72 x 84.00 um
+     - 2,808.9 um\ :sup:`2`
+   * - Standard cells, 50,000 at a mean of 0.12 um\ :sup:`2`
+     - 6,000 um\ :sup:`2`
+   * - Total at 53% utilization
+     - 18,741 um\ :sup:`2`
+   * - 3:2 rectangle of that area
+     - 167.66 x 111.78 um
+   * - Snapped to 414 rows of 0.27 um and 3,105 sites of 0.054 um
+     - 167.67 x 111.78 um
+
+The row count is even, and the snapped outline keeps the 3:2 ratio exactly.
+Its core area is 18,742 um\ :sup:`2`. The cell area is an estimate and is
+corrected from the first synthesis before RTL freeze.
+
+Regions
+-------
+
+Regions are sized from the synthesized area of their units at a local density
+of at most 60%, with room for the hold buffers on each macro's pin side. With
+the first estimate, the regions are as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Region
+     - Contents
+   * - West strip, x 0 to 12 um
+     - ``snapshot_rx``, with the stream pins at mid height
+   * - Lane array, x 12 to 100 um
+     - Banks 0 and 1 against the north edge and banks 2 and 3 against the
+       south edge. Lanes 0 and 1 in the north half, lanes 2 and 3 in the south
+       half.
+   * - Centre band of the lane array
+     - ``vector_file``, ``normalizer`` and ``sequencer``, at equal distance
+       from the four lanes
+   * - Codebook zone, x 104 to 150 um
+     - Codebook 0 against the north edge and codebook 1 against the south
+       edge, with logic in the space above and below them
+   * - East strip, x 150 to 167.67 um
+     - ``quantizer``, ``reg_port`` and ``result_port``, next to the east pins
+
+The lane array is 88 um wide. After its four banks it offers about
+8,700 um\ :sup:`2` to 38,500 cells (the lanes, vector file, normalizer and
+sequencer), which is about 4,600 um\ :sup:`2` at the mean cell area, or 53%
+local density.
+
+Macros
+------
+
+Every macro has its pins on M4 along one vertical edge, which is the west edge
+in orientation R0. Macros are therefore placed only in R0 or MY, because any
+rotation would put the pins on a horizontal edge. Each bank is oriented so
+that its pin edge faces its own lane. Both codebooks are in R0, with their
+pins facing west.
+
+Each codebook is 84 um tall in a core of 111.78 um, so the two cannot sit one
+above the other. They are offset in x, codebook 0 at the west side of its
+zone and codebook 1 east of it, with a channel of at least 10 um between
+them. The two macros and the channel take 2 x 16.72 + 10 = 43.44 um of the
+46 um zone.
+
+Pins
+----
+
+The pins are placed by edge as listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Edge
+     - Pins
+   * - West
+     - Snapshot stream (``s_axis_*``), at mid height
+   * - East
+     - Results (``res_*``) and the register port (``reg_*``)
+   * - South
+     - ``clk``, ``cfg_clk``, ``rst_n``, ``cfg_rst_n``, ``scan_en``,
+       ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
+   * - North
+     - None
+
+Every input is captured by a flop next to its pin, and every output is driven
+by a flop next to its pin.
+
+Routing layers
+--------------
+
+Signals are routed on M1 to M7, and M8 and M9 carry power. The top level
+owns one third of the M7 tracks over the whole block for its
+baseband-to-front-end buses. M7 is vertical with a pitch of 0.064 um, so the
+block's width holds 2,620 M7 tracks. Every third track, starting with the
+first, is covered by a routing blockage, which reserves 874 tracks (33.4%) in
+evenly spaced stripes. The floorplan script writes these blockages. The loss
+of M7 moves routes between banks, lanes and normalizer onto M4 to M6, which
+the region plan keeps short.
+
+Power grid and IR drop
+----------------------
+
+The grid has M1 rails, M5 and M6 straps, via stacks through the M7 tracks left
+free by the reservation, and M8 and M9 straps. The M9 straps are the block's
+supply pins. M5 straps over each macro join the macro's M4 supply pins.
+
+Static IR drop is limited to 2% on each rail, counted from the block's supply
+pins, so the drop in the chip's own grid comes on top of it. At the typical
+corner's 0.7 V this is 14 mV on VDD and 14 mV on VSS. The analysis assumes
+3 mW for each bank and 4 mW for each codebook, 20 mW for the six macros,
+which is 28.6 mA at 0.7 V. The standard cells add the power of the workload
+run.
+
+Timing plan
+===========
+
+Corners and derates
+-------------------
+
+Setup is signed off at the slow corner (SS, 0.63 V, 100 C), and hold at the
+slow and the fast corners. Cells and nets carry 5% on-chip-variation derates,
+early and late. The SRAM macros have only a typical view, so their instances
+carry a further 10% derate, and every figure that rests on them is an
+estimate.
+
+Clocks and port budgets
+-----------------------
+
+The constraints are arranged by clock and interface as listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 18 18 38
+
+   * - Item
+     - ``func``
+     - ``shift``
+     - Left inside the block in ``func``
+   * - ``clk`` period, uncertainty
+     - 941 ps, 30 / 8 ps
+     - 10 ns, 30 / 8 ps
+     -
+   * - ``cfg_clk`` period, uncertainty
+     - 4.0 ns, 120 / 8 ps
+     - 10 ns, 30 / 8 ps
+     -
+   * - ``s_axis_*`` input delay
+     - 380 ps
+     -
+     - 531 ps from pin to input flop
+   * - ``s_axis_tready`` output delay
+     - 380 ps
+     -
+     - 531 ps from clock to pin
+   * - ``res_*`` output delay
+     - 520 ps
+     -
+     - 391 ps from clock to pin
+   * - ``reg_*`` input and output delay
+     - 2.0 ns
+     -
+     - 1.88 ns in each direction
+
+The stream budget is short because the channel estimator abuts the block, and
+the results budget is shorter still because the beam-management controller
+sits across the die. Delays are counted from the mean clock arrival at the
+port registers, and their minimum is 0. Every input, the clocks included, is
+driven by ``BUFx2_ASAP7_75t_L``, since LVT is the base flavour. Outputs are
+loaded with 10 fF on ``res_*`` and 4 fF elsewhere.
+
+Clock crossings
+---------------
+
+The only crossings are the bridge's handshake levels, which pass through
+two-stage synchronizers, and the request fields and read data, which are held
+stable for at least two cycles of the capturing clock before the synchronized
+handshake qualifies them. These paths are bounded by one period of the
+capturing clock, 941 ps into ``clk`` and 4.0 ns into ``cfg_clk``, and have no
+hold check. The reset pins are asynchronous inputs that enter only the first
+stage of their own synchronizers, and they are bounded in the same way by one
+period of their own clock.
+
+Critical paths
+--------------
+
+The paths below set the structure of the pipeline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Path
+     - Plan
+   * - Bank read
+     - The bank address register sits at the macro pins. The read takes
+       218 ps, 240 ps with the 10% derate, and its data is captured raw in
+       the lane's read register. Of the 941 ps period, 30 ps of uncertainty
+       and the read leave 671 ps for the wire to the lane and the flop's
+       setup. Narrowing is the next stage.
+   * - Multiply
+     - Radix-4 Booth encoding, a compressor tree with the complex combine
+       folded in, and a final adder, over three stages
+   * - Accumulate
+     - A single-cycle 40-bit loop, with a registered product at its input
+   * - Broadcast
+     - One registered copy of the vector element per lane, and in local
+       search one copy of the current element's phase (section 6.5)
+   * - SRAM inputs
+     - Each macro input has a 50 ps hold requirement in the typical view.
+       The roughly 600 inputs driven from registers next to the pins need two
+       or three delay buffers each, about 1,500 cells, placed on the macros'
+       pin sides.
+
+Fanout rule
+-----------
+
+After routing, no register that feeds the lane operands or the sequencer's
+enables may drive more than 24 loads. Loads are counted through buffers and
+inverters to the first logic gate or flop. Each lane therefore has its own
+registered copy of the broadcast vector element, the local-search phase, the
+shift amount, the mode selects and every sequencer enable. Where one copy per
+lane would still exceed 24 loads, the register is split further. The shift
+amount, for example, reaches 64 sinks in a lane and needs at least three
+copies there. Synthesis keeps all copies and does not merge them.
+
+Stage balance
+-------------
+
+The registers of the multiply, accumulate, sum-of-squares, reciprocal square
+root and scaling pipelines carry their stage in their names, with the
+prefixes ``mul1_`` to ``mul3_``, ``acc1_``, ``red``, ``rsq`` and ``scl``
+followed by the stage number. The stage-slack report groups endpoints by these
+prefixes and takes the worst setup slack of each stage. The spread between
+the best and the worst stage must stay within 188 ps, which is 20% of the
+941 ps period rounded down.
+
+Stages are cut by delay and not by operation. A first estimate from the slow
+Liberty puts the seed lookup at about 110 ps of logic and the mantissa shift
+at about 370 ps, 260 ps apart, which would break the spread if each had its
+own cycle. The shift and the seed lookup therefore share a cycle, and the
+rounding of the scaled result shares a cycle with the write to the vector
+registers. Logic depths are checked against the slow Liberty before the RTL
+is written.
+
+Threshold-voltage mix
+---------------------
+
+LVT is the base flavour, for flops and clock buffers too. SLVT cells are used
+only by timing repair on critical paths and may make up at most 35% of all
+cells, to keep the block inside the thermal budget of the modem.
+
+Targets
+=======
+
+The targets and the check that judges each are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Target
+     - Check
+   * - Periods, uncertainties and port budgets of section 6.2
+     - Sign-off timing in ``func`` and ``shift``
+   * - One snapshot per 128 cycles, both results within 6,000 cycles
+     - Workload run (``bench_snapshot_cycles``, ``bench_report_cycles``)
+   * - One iteration within 112 cycles
+     - Iteration-latency check on the RTL
+   * - At most 24 loads on operand and enable registers
+     - Fanout script on the routed netlist
+   * - Stage-slack spread within 188 ps
+     - Stage-slack report after placement and after routing
+   * - 53% utilization, 3:2 outline, M7 reservation, pin sides, macro
+       orientation, scan chains, routing layers
+     - Floorplan check
+   * - SLVT at most 35% of cells
+     - Threshold-voltage count on the final netlist
+   * - Static IR drop at most 2% per rail
+     - Sign-off IR analysis
+   * - No control output unknown after reset
+     - Four-state simulation
+   * - Scan shift through every chain
+     - Scan shift simulation
