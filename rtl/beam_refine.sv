@@ -356,6 +356,7 @@ module beam_refine
     ) u_lane (
       .clk             (clk),
       .rst             (rst_lane[l]),
+      .check_enable    (rst_n),
       .cmd_valid       (lane_cmd_valid[l]),
       .cmd_mode        (lane_cmd_mode[l]),
       .cmd_addr        (lane_cmd_addr[l]),
@@ -402,6 +403,7 @@ module beam_refine
   normalizer u_normalizer (
     .clk          (clk),
     .rst          (rst_normalizer),
+    .check_enable (rst_n),
     .lane_valid   (norm_take),
     .lane_chain   (norm_chain),
     .lane_last    (norm_last),

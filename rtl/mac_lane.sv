@@ -7,6 +7,7 @@ module mac_lane #(
 ) (
   input  logic         clk,
   input  logic         rst,
+  input  logic         check_enable,
 
   input  logic         cmd_valid,
   input  logic [2:0]   cmd_mode,
@@ -122,6 +123,31 @@ module mac_lane #(
     partial_products[33*17 +: 33] = row;
   endfunction
 
+  // Brent-Kung adder
+  // The prefix tree is written out because the mapped Kogge-Stone form takes
+  // about twice the cells, and these adders have ample slack.
+  function automatic logic [39:0] sum40(input logic [39:0] x, input logic [39:0] y);
+    logic [39:0] half_sum;
+    logic [39:0] carry_generate;
+    logic [39:0] carry_propagate;
+    half_sum = x ^ y;
+    carry_generate = x & y;
+    carry_propagate = half_sum;
+    for (int d = 1; d < 40; d = 2 * d) begin
+      for (int i = 2*d - 1; i < 40; i = i + 2*d) begin
+        carry_generate[i] = carry_generate[i] | (carry_propagate[i] & carry_generate[i - d]);
+        carry_propagate[i] = carry_propagate[i] & carry_propagate[i - d];
+      end
+    end
+    for (int d = 8; d >= 1; d = d / 2) begin
+      for (int i = 3*d - 1; i < 40; i = i + 2*d) begin
+        carry_generate[i] = carry_generate[i] | (carry_propagate[i] & carry_generate[i - d]);
+        carry_propagate[i] = carry_propagate[i] & carry_propagate[i - d];
+      end
+    end
+    sum40 = half_sum ^ {carry_generate[38:0], 1'b0};
+  endfunction
+
   // Carry-save adder, {carry, sum}
   function automatic logic [65:0] carry_save(input logic [32:0] x, input logic [32:0] y, input logic [32:0] z);
     logic [31:0] majority;
@@ -153,44 +179,39 @@ module mac_lane #(
     reduce_rows = carry_save(level5[32:0], level5[65:33], level5[98:66]);
   endfunction
 
-  // Covariance narrowing: shift by t - 14 for the one-hot select bit t, round
-  // half even, saturate. A one-hot select drives 19 gates a bit, where a binary
-  // amount would fan out to the whole shifter.
-  // The word comes in two copies, the second for the high byte and overflow.
+  // Covariance narrowing: shift right by t - 14, round half even, saturate
+  // The window comes from a logarithmic shifter on the binary amount t. Each
+  // amount bit has three copies, one per third of a level, which keeps each
+  // under 24 loads. The overflow and sticky masks come
+  // from the thermometer code of t (bit k set when t >= k).
   function automatic logic [15:0] narrow(
     input logic [31:0] word,
-    input logic [31:0] word_copy,
-    input logic [29:0] select
+    input logic [14:0] amount,
+    input logic [29:0] reach
   );
-    logic [45:0] extended;
-    logic [45:0] extended_copy;
+    logic [46:0] window;
     logic [15:0] truncated;
     logic [31:0] differ;
     logic        overflow;
     logic        guard;
     logic        sticky;
     logic        round_up;
-    extended = {word, 14'd0};
-    extended_copy = {word_copy, 14'd0};
-    differ = word_copy ^ {32{word_copy[31]}};
-    truncated = '0;
-    overflow = 1'b0;
-    guard = 1'b0;
-    sticky = 1'b0;
-    for (int t = 0; t < 30; t++) begin
-      truncated[7:0] = truncated[7:0] | (extended[t +: 8] & {8{select[t]}});
-      truncated[15:8] = truncated[15:8] | (extended_copy[t + 8 +: 8] & {8{select[t]}});
-      overflow = overflow | (select[t] & ((differ >> (t + 1)) != 32'd0));
-      if (t >= 15) begin
-        guard = guard | (select[t] & word[t - 15]);
-      end
-      if (t >= 16) begin
-        sticky = sticky | (select[t] & ((word << (47 - t)) != 32'd0));
+    window = {word, 15'd0};
+    for (int level = 4; level >= 0; level--) begin
+      for (int i = 0; i < 16 + (1 << level); i++) begin
+        if (amount[5 * ((3*i) / (16 + (1 << level))) + level]) begin
+          window[i] = window[i + (1 << level)];
+        end
       end
     end
+    guard = window[0];
+    truncated = window[16:1];
+    differ = word ^ {32{word[31]}};
+    overflow = differ[30] | ((differ[29:0] & ~reach) != 30'd0);
+    sticky = (word[13:0] & reach[29:16]) != 14'd0;
     round_up = guard & (sticky | truncated[0]);
     if (overflow) begin
-      narrow = word_copy[31] ? 16'h8000 : 16'h7fff;
+      narrow = word[31] ? 16'h8000 : 16'h7fff;
     end else if (truncated == 16'h7fff) begin
       narrow = 16'h7fff;
     end else begin
@@ -343,11 +364,12 @@ module mac_lane #(
   logic        stage2_last;
   logic        stage2_diag;
   logic [6:0]  stage2_addr;
-  logic [29:0] stage2_shift;
+  logic [4:0]  stage2_amount;
+  logic [29:0] stage2_reach;
   logic [31:0] stage2_bcast;
   logic [23:0] stage2_cov_a;
   logic [3:0]  stage2_select_cov;
-  logic [47:0] lookup_phase;
+  logic [11:0] lookup_phase;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -366,7 +388,10 @@ module mac_lane #(
     stage2_last <= in_last;
     stage2_diag <= in_diag;
     stage2_addr <= in_addr;
-    stage2_shift <= 30'd1 << 5'(in_shift + 6'd14);
+    stage2_amount <= 5'(in_shift + 6'd14);
+    for (int k = 0; k < 30; k++) begin
+      stage2_reach[k] <= (5'(in_shift + 6'd14) >= 5'(k));
+    end
     stage2_bcast <= in_bcast;
     stage2_cov_a <= in_cov_a;
   end
@@ -377,8 +402,8 @@ module mac_lane #(
     end
   end
 
-  // One phase copy per four weight bits keeps each copy's table fanout small.
-  for (genvar c = 0; c < 8; c++) begin : g_lookup_phase
+  // Phase copies, real half first
+  for (genvar c = 0; c < 2; c++) begin : g_lookup_phase
     (* keep *) always_ff @(posedge clk) begin
       lookup_phase[6*c +: 6] <= weight_phase;
     end
@@ -391,22 +416,12 @@ module mac_lane #(
   logic [15:0] weight_real;
   logic [15:0] weight_imag;
 
-  // Instance c gives bits 4c to 4c+3 of the weight, real part first.
-  logic [7:0][15:0] weight_real_copy;
-  logic [7:0][15:0] weight_imag_copy;
-
-  for (genvar c = 0; c < 8; c++) begin : g_weight
-    phase_weight u_weight (
-      .phase       (lookup_phase[6*c +: 6]),
-      .weight_real (weight_real_copy[c]),
-      .weight_imag (weight_imag_copy[c])
-    );
-  end
-
-  for (genvar c = 0; c < 4; c++) begin : g_weight_bits
-    assign weight_real[4*c +: 4] = weight_real_copy[c][4*c +: 4];
-    assign weight_imag[4*c +: 4] = weight_imag_copy[4 + c][4*c +: 4];
-  end
+  phase_weight u_weight (
+    .phase_real  (lookup_phase[5:0]),
+    .phase_imag  (lookup_phase[11:6]),
+    .weight_real (weight_real),
+    .weight_imag (weight_imag)
+  );
 
   logic            stage3_accumulate;
   logic            stage3_first;
@@ -417,10 +432,11 @@ module mac_lane #(
   logic [31:0]     stage3_bcast;
   logic [15:0]     early_real;
   logic [15:0]     early_imag;
-  logic [127:0]    read_word;
+  logic [63:0]     read_word;
   logic [1:0]      stage3_cov;
   logic [7:0]      stage3_iter;
-  logic [59:0]     stage3_shift;
+  logic [29:0]     stage3_amount;
+  logic [29:0]     stage3_reach;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -446,9 +462,10 @@ module mac_lane #(
     end
   end
 
-  for (genvar c = 0; c < 2; c++) begin : g_stage3_shift
+  // Amount copies, three for the real part, then three for the imaginary
+  for (genvar c = 0; c < 6; c++) begin : g_stage3_amount
     (* keep *) always_ff @(posedge clk) begin
-      stage3_shift[30*c +: 30] <= stage2_shift;
+      stage3_amount[5*c +: 5] <= stage2_amount;
     end
   end
 
@@ -459,17 +476,16 @@ module mac_lane #(
     stage3_diag <= stage2_diag;
     stage3_addr <= stage2_addr;
     stage3_bcast <= stage2_bcast;
+    stage3_reach <= stage2_reach;
     early_real[7:0] <= stage2_select_cov[0] ? stage2_cov_a[7:0] : weight_real[7:0];
     early_real[15:8] <= stage2_select_cov[1] ? {{4{stage2_cov_a[11]}}, stage2_cov_a[11:8]} : weight_real[15:8];
     early_imag[7:0] <= stage2_select_cov[2] ? stage2_cov_a[19:12] : weight_imag[7:0];
     early_imag[15:8] <= stage2_select_cov[3] ? {{4{stage2_cov_a[23]}}, stage2_cov_a[23:20]} : weight_imag[15:8];
   end
 
-  // Raw bank data in two copies
-  for (genvar c = 0; c < 2; c++) begin : g_read_word
-    (* keep *) always_ff @(posedge clk) begin
-      read_word[64*c +: 64] <= bank_rdata;
-    end
+  // Raw bank data
+  always_ff @(posedge clk) begin
+    read_word <= bank_rdata;
   end
 
   // ---------------------------------------------------------------------------
@@ -498,8 +514,8 @@ module mac_lane #(
   logic [15:0] narrowed_real;
   logic [15:0] narrowed_imag;
 
-  assign narrowed_real = narrow(read_word[31:0], read_word[95:64], stage3_shift[29:0]);
-  assign narrowed_imag = narrow(read_word[63:32], read_word[127:96], stage3_shift[59:30]);
+  assign narrowed_real = narrow(read_word[31:0], stage3_amount[14:0], stage3_reach);
+  assign narrowed_imag = narrow(read_word[63:32], stage3_amount[29:15], stage3_reach);
 
   // The low copy of each operand feeds the real tree, the high copy the
   // imaginary tree.
@@ -594,9 +610,9 @@ module mac_lane #(
   logic [32:0] mul2_real;
   logic [32:0] mul2_imag;
   logic [7:0]  stage6_cov;
-  logic [7:0]  stage6_first;
+  logic [7:0]  stage6_add_word;
   logic [9:0]  stage6_accumulate;
-  logic [9:0]  stage6_clear;
+  logic [9:0]  stage6_add_acc;
 
   for (genvar c = 0; c < 8; c++) begin : g_stage6_cov
     (* keep *) always_ff @(posedge clk) begin
@@ -608,7 +624,7 @@ module mac_lane #(
     end
 
     (* keep *) always_ff @(posedge clk) begin
-      stage6_first[c] <= stage5_first;
+      stage6_add_word[c] <= stage5_cov & ~stage5_first;
     end
   end
 
@@ -622,7 +638,7 @@ module mac_lane #(
     end
 
     (* keep *) always_ff @(posedge clk) begin
-      stage6_clear[c] <= stage5_clear;
+      stage6_add_acc[c] <= stage5_accumulate & ~stage5_clear;
     end
   end
 
@@ -630,27 +646,38 @@ module mac_lane #(
     stage6_last <= stage5_last;
     stage6_diag <= stage5_diag;
     stage6_addr <= stage5_addr;
-    mul2_real <= mul1_real_rows[32:0] + mul1_real_rows[65:33];
-    mul2_imag <= mul1_imag_rows[32:0] + mul1_imag_rows[65:33];
+    mul2_real <= 33'(sum40(40'(mul1_real_rows[32:0]), 40'(mul1_real_rows[65:33])));
+    mul2_imag <= 33'(sum40(40'(mul1_imag_rows[32:0]), 40'(mul1_imag_rows[65:33])));
   end
 
   // ---------------------------------------------------------------------------
-  // Stage 7: accumulator
+  // Stage 7: accumulator and covariance write-back
   // ---------------------------------------------------------------------------
 
+  // One adder per half serves the accumulator and the covariance write-back.
+  // A clear or a first write adds the product to zero.
   logic [79:0] acc1_value;
+  logic [79:0] addend;
   logic [79:0] product;
   logic [79:0] acc_sum;
 
-  // Clear selects the product after the adder, which keeps the clear copies
-  // out of the carry network.
+  always_comb begin
+    for (int c = 0; c < 10; c++) begin
+      addend[8*c +: 8] = acc1_value[8*c +: 8] & {8{stage6_add_acc[c]}};
+    end
+    for (int c = 0; c < 4; c++) begin
+      addend[8*c +: 8] = addend[8*c +: 8] | (read_word[8*c +: 8] & {8{stage6_add_word[c]}});
+      addend[40 + 8*c +: 8] = addend[40 + 8*c +: 8] | (read_word[32 + 8*c +: 8] & {8{stage6_add_word[4 + c]}});
+    end
+  end
+
   assign product = {{7{mul2_imag[32]}}, mul2_imag, {7{mul2_real[32]}}, mul2_real};
-  assign acc_sum = {acc1_value[79:40] + product[79:40], acc1_value[39:0] + product[39:0]};
+  assign acc_sum = {sum40(addend[79:40], product[79:40]), sum40(addend[39:0], product[39:0])};
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < 10; c++) begin
       if (stage6_accumulate[c]) begin
-        acc1_value[8*c +: 8] <= stage6_clear[c] ? product[8*c +: 8] : acc_sum[8*c +: 8];
+        acc1_value[8*c +: 8] <= acc_sum[8*c +: 8];
       end
     end
   end
@@ -665,14 +692,7 @@ module mac_lane #(
 
   assign res_data = acc1_value;
 
-  // ---------------------------------------------------------------------------
-  // Stage 7: covariance write-back
-  // ---------------------------------------------------------------------------
-
-  logic [63:0] cov_sum;
-
-  assign cov_sum = {read_word[63:32] + mul2_imag[31:0], read_word[31:0] + mul2_real[31:0]};
-
+  // Covariance write-back
   always_ff @(posedge clk) begin
     if (rst) begin
       bank_wen <= 1'b0;
@@ -687,10 +707,10 @@ module mac_lane #(
     bank_waddr <= stage6_addr;
     for (int c = 0; c < 4; c++) begin
       if (stage6_cov[c]) begin
-        bank_wdata[8*c +: 8] <= stage6_first[c] ? mul2_real[8*c +: 8] : cov_sum[8*c +: 8];
+        bank_wdata[8*c +: 8] <= acc_sum[8*c +: 8];
       end
       if (stage6_cov[4 + c]) begin
-        bank_wdata[32 + 8*c +: 8] <= stage6_first[4 + c] ? mul2_imag[8*c +: 8] : cov_sum[32 + 8*c +: 8];
+        bank_wdata[32 + 8*c +: 8] <= acc_sum[40 + 8*c +: 8];
       end
     end
   end
@@ -712,8 +732,10 @@ module mac_lane #(
                             | (stage2_cov & (stage2_addr == cmd_addr))
                             | (stage3_cov[0] & (stage3_addr == cmd_addr));
 
+  // Until the first reset has reached the lane its state, rst included, is
+  // undefined, so the checks also wait for the reset pin to be released.
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (!rst && check_enable) begin
       assert (!(command_iter && cov_in_flight));
       assert (!(command_cov && cov_address_reused));
     end

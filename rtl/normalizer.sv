@@ -7,6 +7,7 @@ module normalizer
 (
   input  logic                           clk,
   input  logic                           rst,
+  input  logic                           check_enable,
 
   input  logic                           lane_valid,
   input  logic                           lane_chain,
@@ -110,8 +111,8 @@ module normalizer
   for (genvar l = 0; l < LANES; l++) begin : g_narrow_lane
     for (genvar p = 0; p < 2; p++) begin : g_part
       logic [T_W-1:0] t;
-      assign t                 = narrow(lane_data[l][p*ACC_W +: ACC_W]);
-      assign narrow_next[l][p] = t ^ {1'b0, {(T_W-1){t[T_W-1]}}};
+      assign t                   = narrow(lane_data[l][p*ACC_W +: ACC_W]);
+      assign narrow_next[l][p]   = t ^ {1'b0, {(T_W-1){t[T_W-1]}}};
       assign narrow_signed[l][p] = narrow_t[l][p] ^ {1'b0, {(T_W-1){narrow_t[l][p][T_W-1]}}};
     end
   end
@@ -239,7 +240,7 @@ module normalizer
     red1_chain   <= narrow_chain;
     red1_running <= square_element != 2'd0;
     red1_start   <= narrow_group == 2'd0 ? '0 : red2_sum[narrow_chain];
-    red1_final <= narrow_last && square_element == 2'd3;
+    red1_final   <= narrow_last && square_element == 2'd3;
   end
 
   always_ff @(posedge clk) begin
@@ -306,7 +307,8 @@ module normalizer
   // Normalize and seed
   // ---------------------------------------------------------------------------
 
-  // leading zero pairs, as a tree over 32 pairs padded with nonzero pairs
+  // count of zero pairs above the first nonzero pair, as a tree over 32 pairs
+  // padded at the bottom with nonzero pairs
   localparam int LZ_LEVELS = 5;
 
   logic [SUM_W-1:0]                       norm_sum;
@@ -462,8 +464,8 @@ module normalizer
   end
 
   // multiplier operands and first half of the tree
-  logic [M_W-1:0]                                     newton_x;
-  logic [VALUE_W-1:0]                                 newton_y;
+  logic [M_W-1:0]                                       newton_x;
+  logic [VALUE_W-1:0]                                   newton_y;
   logic [NEWTON_W-1:0]                                  newton_constant;
   logic [NEWTON_ROWS-1:0][NEWTON_W-1:0]                 newton_rows;
   logic [NEWTON_LEVELS:0][NEWTON_ROWS-1:0][NEWTON_W-1:0] newton_tree;
@@ -716,7 +718,7 @@ module normalizer
   // Rounding and write
   // ---------------------------------------------------------------------------
 
-  // v = satS(RNE(t * r, e + 1), 16), formed in the cycle of the write
+  // v = satS(RNE(t * r, e + 1), 16)
   localparam int V_SHIFT = SCALED_W;
 
   logic [3:0][PRODUCT_W-1:0]         scaled;
@@ -739,23 +741,51 @@ module normalizer
     assign scaled_v[m] = high ? {1'b0, {(VECTOR_W-1){1'b1}}} : low ? {1'b1, {(VECTOR_W-1){1'b0}}} : q[VECTOR_W-1:0];
   end
 
-  assign write       = scl1_valid & ~scl1_zero;
-  assign write_chain = scl1_chain;
-  assign write_index = {scl1_index, 1'b0};
-  assign write_data  = {scaled_v[3], scaled_v[2], scaled_v[1], scaled_v[0]};
+  // The result is registered here so that the vector file receives it
+  // straight from flops; the two sit apart in the centre band.
+  logic [3:0][VECTOR_W-1:0] scl2_v;
+  logic                     scl2_valid;
+  logic                     scl2_last;
+  logic                     scl2_zero;
+  logic                     scl2_chain;
+  logic [2:0]               scl2_index;
 
-  assign done = {scl1_valid & scl1_last & scl1_chain, scl1_valid & scl1_last & ~scl1_chain};
+  always_ff @(posedge clk) begin
+    scl2_v     <= scaled_v;
+    scl2_last  <= scl1_last;
+    scl2_zero  <= scl1_zero;
+    scl2_chain <= scl1_chain;
+    scl2_index <= scl1_index;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      scl2_valid <= 1'b0;
+    end else begin
+      scl2_valid <= scl1_valid;
+    end
+  end
+
+  assign write       = scl2_valid & ~scl2_zero;
+  assign write_chain = scl2_chain;
+  assign write_index = {scl2_index, 1'b0};
+  assign write_data  = scl2_v;
+
+  assign done = {scl2_valid & scl2_last & scl2_chain, scl2_valid & scl2_last & ~scl2_chain};
 
   // ---------------------------------------------------------------------------
   // Schedule checks
   // ---------------------------------------------------------------------------
 
+  // Until the first reset has reached the normalizer its state, rst
+  // included, is undefined, so the checks also wait for the reset pin to be
+  // released.
   always_ff @(posedge clk) begin
-    if (!rst && lane_valid) begin
+    if (!rst && check_enable && lane_valid) begin
       assert (!narrow_valid && !square_run);
     end
-    if (!rst && red2_final) begin
-      assert (!rsq_busy && !scale_run && !scale_valid);
+    if (!rst && check_enable && red2_final) begin
+      assert (!rsq_busy && !scale_run && !scale_valid && !scl1_valid);
     end
   end
 

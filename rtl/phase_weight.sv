@@ -3,32 +3,33 @@
 // -----------------------------------------------------------------------------
 
 module phase_weight (
-  input  logic [5:0]  phase,
+  input  logic [5:0]  phase_real,
+  input  logic [5:0]  phase_imag,
   output logic [15:0] weight_real,
   output logic [15:0] weight_imag
 );
 
   // Quarter-wave table
   // Entry 16 is 32767 because +1.0 does not exist in Q1.15.
-  function automatic logic [15:0] quarter_wave(input logic [4:0] index);
+  function automatic logic [14:0] quarter_wave(input logic [4:0] index);
     case (index)
-      5'd0:    quarter_wave = 16'd0;
-      5'd1:    quarter_wave = 16'd3212;
-      5'd2:    quarter_wave = 16'd6393;
-      5'd3:    quarter_wave = 16'd9512;
-      5'd4:    quarter_wave = 16'd12540;
-      5'd5:    quarter_wave = 16'd15447;
-      5'd6:    quarter_wave = 16'd18205;
-      5'd7:    quarter_wave = 16'd20788;
-      5'd8:    quarter_wave = 16'd23170;
-      5'd9:    quarter_wave = 16'd25330;
-      5'd10:   quarter_wave = 16'd27246;
-      5'd11:   quarter_wave = 16'd28899;
-      5'd12:   quarter_wave = 16'd30274;
-      5'd13:   quarter_wave = 16'd31357;
-      5'd14:   quarter_wave = 16'd32138;
-      5'd15:   quarter_wave = 16'd32610;
-      default: quarter_wave = 16'd32767;
+      5'd0:    quarter_wave = 15'd0;
+      5'd1:    quarter_wave = 15'd3212;
+      5'd2:    quarter_wave = 15'd6393;
+      5'd3:    quarter_wave = 15'd9512;
+      5'd4:    quarter_wave = 15'd12540;
+      5'd5:    quarter_wave = 15'd15447;
+      5'd6:    quarter_wave = 15'd18205;
+      5'd7:    quarter_wave = 15'd20788;
+      5'd8:    quarter_wave = 15'd23170;
+      5'd9:    quarter_wave = 15'd25330;
+      5'd10:   quarter_wave = 15'd27246;
+      5'd11:   quarter_wave = 15'd28899;
+      5'd12:   quarter_wave = 15'd30274;
+      5'd13:   quarter_wave = 15'd31357;
+      5'd14:   quarter_wave = 15'd32138;
+      5'd15:   quarter_wave = 15'd32610;
+      default: quarter_wave = 15'd32767;
     endcase
   endfunction
 
@@ -40,11 +41,12 @@ module phase_weight (
     logic [15:0] magnitude;
     half = state[4:0];
     index = (half <= 5'd16) ? half : 5'(6'd32 - {1'b0, half});
-    magnitude = quarter_wave(index);
+    magnitude = {1'b0, quarter_wave(index)};
     sine = state[5] ? 16'(-magnitude) : magnitude;
   endfunction
 
-  assign weight_imag = sine(phase);
-  assign weight_real = sine(6'(phase + 6'd16));
+  // Each half has its own copy of the phase to halve the fanout of each.
+  assign weight_imag = sine(phase_imag);
+  assign weight_real = sine(6'(phase_real + 6'd16));
 
 endmodule
