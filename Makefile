@@ -1,0 +1,58 @@
+# -----------------------------------------------------------------------------
+# Makefile: build, test and sign-off targets of beam_refine
+# -----------------------------------------------------------------------------
+
+PYTHON       ?= python3
+SIGNOFF      ?= signoff
+SIGNOFF_CFG   = signoff/beam_refine.toml
+SIGNOFF_OUT  ?= build/signoff
+THREADS      ?= 8
+
+NUM_CORES    ?= $(THREADS)
+include flow/flow.mk
+include checks/checks.mk
+
+.PHONY: test ci function flow-ci early cases model-check docs signoff
+
+# -----------------------------------------------------------------------------
+# Continuous integration
+# -----------------------------------------------------------------------------
+
+test: ci
+
+ci: model-check function flow-ci early check-floorplan
+
+function:
+	$(SIGNOFF) run $(SIGNOFF_CFG) -j $(THREADS) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+
+flow-ci: place
+
+early: place
+	$(SIGNOFF) run $(SIGNOFF_CFG) -j $(THREADS) --early $(FLOW_RESULTS)/3_place.odb --out $(SIGNOFF_OUT)/early
+
+# -----------------------------------------------------------------------------
+# Reference model and cases
+# -----------------------------------------------------------------------------
+
+model-check:
+	$(PYTHON) model/beam_refine_model.py --selftest
+
+cases:
+	$(PYTHON) model/gen_cases.py
+
+# -----------------------------------------------------------------------------
+# Documents
+# -----------------------------------------------------------------------------
+
+docs:
+	mkdir -p build/doc
+	for document in doc/*.rst; do \
+	  $(PYTHON) -m docutils --strict $$document build/doc/$$(basename $$document .rst).html || exit 1; \
+	done
+
+# -----------------------------------------------------------------------------
+# Sign-off
+# -----------------------------------------------------------------------------
+
+signoff: final
+	$(SIGNOFF) run $(SIGNOFF_CFG) -j $(THREADS)
