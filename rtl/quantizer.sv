@@ -295,6 +295,7 @@ module quantizer
   logic                 improve;
   logic                 step_final;
   logic [PHASE_W-1:0]   moved_phase;
+  logic [PHASES_W-1:0]  moved_phases;
 
   assign gain            = gain_saturate(mag4_gain);
   assign winner_codeword = lane_res_codeword[mag4_tag[1:0]];
@@ -312,6 +313,18 @@ module quantizer
   assign moved_phase = step_down ? best_phase[PHASE_W*step_elem +: PHASE_W] - 6'd1
                                  : best_phase[PHASE_W*step_elem +: PHASE_W] + 6'd1;
 
+  // Element select by compare, not by a variable part-select on the left:
+  // Yosys lowers that to a select with a negative base, which Verilator
+  // reads as zero.
+  always_comb begin
+    for (int i = 0; i < ELEMENTS; i++) begin
+      moved_phases[PHASE_W*i +: PHASE_W] = best_phase[PHASE_W*i +: PHASE_W];
+      if (step_elem == ELEM_W'(i)) begin
+        moved_phases[PHASE_W*i +: PHASE_W] = moved_phase;
+      end
+    end
+  end
+
   // The search works on the best codeword's registers in place.
   always_ff @(posedge clk) begin
     if (corr_update) begin
@@ -322,7 +335,7 @@ module quantizer
     end else if (decide & improve) begin
       best_gain  <= step_gain;
       best_c     <= step_c;
-      best_phase[PHASE_W*step_elem +: PHASE_W] <= moved_phase;
+      best_phase <= moved_phases;
     end
   end
 
