@@ -16,67 +16,73 @@ review gave findings R1-1 to R1-20. The revised plan was reviewed again, which
 gave R2-1 to R2-6. The plan was fixed in each case, and the fixes are part of
 *Beam refinement engine specification* and *Beam refinement engine interface*.
 
-Covering tests
-==============
+Covering runs and checks
+========================
 
-Each finding is covered by a run of the testbench or by one of the project's
-scripts. These are listed below.
+Each finding is covered by a run of the testbench, by one of the project's own
+checks, by a flow run or by the sign-off command. They are listed below under
+the names used in the findings.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 74
+   :widths: 30 70
 
-   * - Test
+   * - Run or check
      - What it does
-   * - workload
-     - Bench run with a sustained stream of full sets. It measures the
-       snapshot interval and the report latency and gives the activity for
-       power.
-   * - cases\_\*
-     - Bench runs on cases written by the reference model, checked bit-exact
-       for results, shifts and frame-error counts. They cover iteration
-       counts 1, 8 and 16, different matrices in the two chains, an all-zero
-       matrix, phase wrap from 63 to 0 and ties in correlation and local
-       search.
-   * - regport
-     - Bench run of the register port with back-to-back requests, every
-       register, codebook reads and quarter writes during accumulation and
-       correlation, the acknowledge latency bound and control writes within a
-       set
-   * - reset_clk
-     - Bench run that asserts ``rst_n`` alone in mid-traffic and in each
-       cycle of a register transfer, at its minimum length, followed by an
-       access in the first cycle after release
-   * - reset_cfg
-     - The same for ``cfg_rst_n`` alone
-   * - reset_both
-     - Both resets at their minimum lengths from a random start state,
-       released in either order
-   * - framing
-     - Bench run with early and missing ``s_axis_tlast``
-   * - Iteration-latency check
-     - Assertion on the RTL that measures each power iteration from its
-       first covariance read to its last normalized element
-   * - Fanout script
-     - Counts the loads of every operand and enable register on the routed
-       netlist
-   * - Stage-slack report
+   * - bench run workload
+     - Sustained stream of full sets. It measures the snapshot interval and
+       the report latency and gives the activity for power.
+   * - bench run cases
+     - Cases written by the reference model, checked bit-exact for results,
+       shifts and frame-error counts. They cover iteration counts 1, 8 and
+       16, different matrices in the two chains, an all-zero matrix, phase
+       wrap from 63 to 0 and ties in correlation and local search. Each case
+       is played again with the winning codeword rewritten after scoring.
+   * - bench run regs
+     - Register port with back-to-back requests, every register, codebook
+       reads and quarter writes during accumulation and correlation, the
+       acknowledge latency bound and control writes within a set
+   * - bench run framing
+     - Early and missing ``s_axis_tlast``, with fragments of every length
+   * - bench run reset_stream
+     - ``rst_n`` alone in mid-stream and ``cfg_rst_n`` alone during a set,
+       each followed by a beat and an access in the first cycle after release
+   * - bench run reset_reg
+     - ``rst_n`` alone in each ``clk`` cycle of a register transfer, and
+       ``cfg_rst_n`` alone in each ``cfg_clk`` cycle, codebook writes during
+       correlation included
+   * - bench run reset_both
+     - Both resets at their minimum lengths at random times in traffic,
+       released in either order, then an access and a full set
+   * - own check iteration_latency
+     - Measures each power iteration on the RTL from its first covariance
+       read to its last vector write, on the cases snap5_it16 and workload
+   * - own check xprop
+     - Four-state Icarus run in which no control output may be unknown after
+       reset
+   * - own check stage_slack
      - Worst setup slack of each pipeline stage and their spread, after
        placement and after routing
-   * - Floorplan check
-     - Holds the placed design to the outline, utilization, region density,
-       pin sides, macro orientation, M7 reservation, scan chains and routing
+   * - own check fanout
+     - Loads of every operand and enable copy register on the routed
+       netlist
+   * - own check vt_mix
+     - Share of SLVT cells in the final netlist
+   * - own check scan_shift
+     - Shifts a pattern through each of the eight chains of the scan-inserted
+       netlist
+   * - own check floorplan
+     - Holds the placed design to the outline, utilization, keep-outs, pin
+       sides, macro orientation, M7 reservation, scan chains and routing
        layers
-   * - Four-state simulation
-     - Short Icarus run in which no control output may be unknown after
-       reset
-   * - Scan shift simulation
-     - Shifts a pattern through each of the eight chains
-   * - Sign-off timing
-     - Setup and hold of the sign-off command in ``func`` and ``shift`` at
-       the slow and fast corners, with its early run on the placed design
-   * - Sign-off crossing check
-     - Clock-domain crossing check of the sign-off command in both modes
+   * - flow run of the placed design
+     - Synthesis, floorplan and placement of the full design, with its
+       density map and congestion report
+   * - sign-off timing
+     - Setup and hold in ``func`` and ``shift`` at the slow and fast
+       corners, with the early run on the placed design
+   * - sign-off crossing check
+     - Clock-domain crossing check in both modes
 
 Findings
 ========
@@ -98,9 +104,8 @@ The findings are listed below.
        lanes pass by only 0.3 cycles.
      - Serious
      - Five lanes dropped. The lane count was later fixed at four
-       (R2-4), and the iteration tail is held within 48 cycles, budgeted
-       at 37.
-     - Iteration-latency check
+       (R2-4). The iteration was measured at 97 cycles, a tail of 33.
+     - own check iteration_latency
    * - R1-2
      - A codebook access held until the set has reported leaves the port
        without an acknowledge if the stream stops mid-set, and no status
@@ -108,14 +113,14 @@ The findings are listed below.
      - Serious
      - Codebook accesses use the macro cycles that the sequencer leaves
        free, as read, merge and write.
-     - regport
+     - bench run regs
    * - R1-3
      - With alternating chains, chain 1's first row group is ready at cycle
        86 while chain 0's scaling still reads its y store until cycle 90,
        so one store is overwritten.
      - Serious
      - One y store per chain.
-     - cases\_\*
+     - bench run cases
    * - R1-4
      - A ``clk`` reset one edge after the bridge raises its acknowledge
        leaves a 941 ps pulse, which the 4 ns side sees only sometimes. One
@@ -124,7 +129,7 @@ The findings are listed below.
      - The ``clk`` side's acknowledge and read data follow the handshake
        through that reset. A request that reached the ``clk`` side
        completes, and any other waits for the end of the reset.
-     - reset_clk, reset_cfg
+     - bench run reset_reg
    * - R1-5
      - Regions not sized from area put 37,000 cells in the lane array at
        about 79% local density while the east half held little but the
@@ -132,7 +137,7 @@ The findings are listed below.
      - Serious
      - Regions are sized from synthesized area at 60% local density at
        most. The lane array was widened and the codebooks moved east.
-     - Floorplan check
+     - flow run of the placed design, own check floorplan
    * - R1-6
      - With the seed lookup (about 110 ps) and the mantissa shift (about
        370 ps) in separate cycles, the stage-slack spread exceeds 188 ps
@@ -140,60 +145,60 @@ The findings are listed below.
      - Serious
      - Stages are cut by delay, not by operation, and depths are checked
        against the slow Liberty first.
-     - Stage-slack report
+     - own check stage_slack
    * - R1-7
      - Reset assertion reaches the ports a few cycles late, so beats can
        still be taken after the pin falls.
      - Minor
      - The window and its outcome are specified, and the minimum length
        counts from the end of the window.
-     - reset_clk, reset_cfg
+     - bench run reset_stream, bench run reset_reg
    * - R1-8
      - A clock gate that is off blocks a synchronous reset, so the result
        registers can stay unknown.
      - Minor
      - Each gate's enable includes its unit's reset. Registers never read
        before written carry no reset.
-     - Four-state simulation
+     - own check xprop
    * - R1-9
      - ``cfg_rst_n`` can clear the request fields while the ``clk`` side
        still sees the request.
      - Minor
      - The request fields carry no reset and are copied in the first cycle
        the request is seen.
-     - reset_cfg
+     - bench run reset_reg
    * - R1-10
      - Lowering the snapshot count from 64 to 10 after 20 snapshots of a
        set makes the counter wrap.
      - Minor
      - Control values are copied at the first snapshot of a set.
-     - regport
+     - bench run regs
    * - R1-11
      - Full scale is +32767 but -32768, so a table mirrored by sign gives
        unequal weights for opposite phases.
      - Minor
      - The specification lists the 17 stored values and the sign rule, and
        the model uses the same table.
-     - cases\_\*
+     - bench run cases
    * - R1-12
      - The structural crossing check fails in ``shift`` through the reset
        bypass unless that mode has its own entry.
      - Minor
      - The reset entry applies to ``func``, and ``shift`` has its own.
-     - Sign-off crossing check, scan shift simulation
+     - sign-off crossing check, own check scan_shift
    * - R1-13
      - Macro pins and output ports have no scan multiplexer, so ``shift``
        cannot be limited to scan paths.
      - Minor
      - Every path is timed at 10 ns in ``shift``, and no exception removes
        functional paths.
-     - Sign-off timing
+     - sign-off timing
    * - R1-14
      - The port driver was an RVT cell, while only LVT and SLVT views are
        loaded.
      - Minor
      - ``BUFx2_ASAP7_75t_L`` drives every input.
-     - Sign-off timing
+     - sign-off timing
    * - R1-15
      - About 600 macro inputs have a 50 ps hold requirement and need two or
        three delay buffers each, which neither the cell count nor the
@@ -201,31 +206,33 @@ The findings are listed below.
      - Minor
      - About 1,500 hold buffers are counted and given room on the macros'
        pin sides.
-     - Sign-off timing
+     - sign-off timing
    * - R1-16
      - An outline of 168 x 112 um does not fall on the row and site grid.
      - Minor
-     - 414 rows of 3,105 sites, 167.67 x 111.78 um, which keeps 3:2.
-     - Floorplan check
+     - An even row count and 7.5 sites per row keep the core exactly 3:2.
+       The floorplan script derives the outline from the synthesized area,
+       590 rows of 4,425 sites at the first synthesis.
+     - own check floorplan
    * - R1-17
      - The 24-load rule also binds the shift amount and mode selects, and
        the shift alone reaches 64 sinks per lane.
      - Minor
      - Copies per lane, split further where needed, with loads counted
        through buffers and inverters.
-     - Fanout script
+     - own check fanout
    * - R1-18
      - One codeword register per lane cannot keep up with four codewords
        every 16 cycles.
      - Minor
      - A next-codeword register in each lane.
-     - workload
+     - bench run workload
    * - R1-19
      - The lane multipliers have no free slot for the gain magnitude during
        correlation.
      - Minor
      - A magnitude unit in the quantizer.
-     - workload
+     - bench run workload
    * - R1-20
      - It was unclear whether the phase weights are broadcast, which
        changes the fanout of every lane operand.
@@ -233,7 +240,7 @@ The findings are listed below.
      - Each lane uses its own codeword's weights in correlation. Only the
        vector element, and in local search the current phase, are
        broadcast.
-     - Fanout script
+     - own check fanout
    * - R2-1
      - The winning codeword has left the lanes before its gain is known.
        Reading it again by index for local search can meet a register
@@ -243,7 +250,7 @@ The findings are listed below.
      - The quantizer holds the scored codewords until compared and keeps
        the winner's phases and exact correlation. Local search starts from
        them without reading the macro.
-     - cases\_\*, regport
+     - bench run cases, bench run regs
    * - R2-2
      - A codebook write overtaken by a ``clk`` reset can be acknowledged
        and never stored.
@@ -251,30 +258,57 @@ The findings are listed below.
      - Only a finished access keeps its acknowledge through ``rst_n``. An
        unfinished one is performed again from the held request after the
        reset.
-     - reset_clk
+     - bench run reset_reg
    * - R2-3
      - Requests sent back to back can hang the port or lose a write.
      - Serious
      - ``reg_req`` in the cycle after ``reg_ack`` is a new request, and the
        sample taken in the acknowledge cycle is ignored.
-     - regport, with no idle cycle between requests
+     - bench run regs, with no idle cycle between requests
    * - R2-4
      - At three lanes a snapshot takes 192 cycles, over the 128-cycle goal,
        and the banks and codebooks make eight macros instead of six.
      - Serious
      - The lane count is fixed at four. The cell estimate is corrected
-       instead.
-     - workload
+       instead, to 117,020 cells at the first synthesis.
+     - bench run workload
    * - R2-5
      - Local-search steps of equal gain had no order, so the model and the
        RTL could take different steps.
      - Minor
      - Lowest element first, plus before minus, in the model and the RTL.
-     - cases\_\*
+     - bench run cases
    * - R2-6
      - The outcome of a snapshot with an early or missing
        ``s_axis_tlast`` was not defined.
      - Minor
      - Such a snapshot is discarded and not counted, reception restarts
        after the next ``s_axis_tlast``, and STATUS counts the discard.
-     - framing
+     - bench run framing
+
+Changes to the plan
+===================
+
+The design as built departs from the reviewed plan in the points listed below,
+each with the run or check that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 35 25
+
+   * - Change
+     - Effect
+     - Covered by
+   * - Lane multiplier in two stages (``mul1_``, ``mul2_``) instead of three
+     - Lane result 7 cycles after its command
+     - own check iteration_latency, own check stage_slack
+   * - Rounded normalizer output registered in ``scl2_`` before the write
+     - Normalizer tail 28 cycles, iteration 97 cycles
+     - own check iteration_latency, own check stage_slack
+   * - One magnitude unit in the quantizer, one search element every other
+       cycle
+     - 51 cycles per search step, report latency 5,073 cycles at worst
+     - bench run workload, bench run cases
+   * - Cell count corrected from 50,000 to the first synthesis
+     - 117,020 cells, outline 590 rows of 4,425 sites
+     - flow run of the placed design, own check floorplan

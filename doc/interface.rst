@@ -320,8 +320,22 @@ counted at the worst synchronizer phases, is budgeted below.
 A request that follows directly on an acknowledge first waits for the
 previous handshake to close, which takes 4 ``cfg_clk`` cycles more. The bound
 for verification is therefore 16 ``cfg_clk`` cycles from the first sample of a
-request to its ``reg_ack``, when no reset intervenes. This bound is a budget
-until the register-port run has measured it.
+request to its ``reg_ack``, when no reset intervenes. The testbench checks
+this bound on every access.
+
+The latencies measured by the bench run regs, from the first sample of a
+request to its ``reg_ack``, are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Block activity
+     - ``cfg_clk`` cycles
+   * - Idle, or accumulating snapshots
+     - 5
+   * - Computing (iteration, correlation or local search)
+     - 6
 
 Register map
 ------------
@@ -530,8 +544,9 @@ The outcome of traffic during and across ``rst_n`` is listed below.
    * - Traffic
      - Outcome
    * - Beats offered as ``rst_n`` falls
-     - Beats are taken until ``s_axis_tready`` falls, within 4 ``clk``
-       cycles. The set in progress is abandoned with no result. A source that
+     - Beats are taken until ``s_axis_tready`` falls, up to the third
+       ``clk`` edge after the pin is first sampled low, and are discarded.
+       The set in progress is abandoned with no result. A source that
        resumes within a snapshot causes one framing discard.
    * - Beats offered during ``rst_n``
      - Not taken, ``s_axis_tready`` is 0.
@@ -565,7 +580,8 @@ register port is listed below.
    * - Traffic
      - Outcome
    * - Request pending as ``cfg_rst_n`` falls
-     - It can still be acknowledged within the 4-cycle window. Otherwise it
+     - It can still be acknowledged up to the third ``cfg_clk`` edge after
+       the pin is first sampled low. Otherwise it
        is never acknowledged, although its access is completed on the
        ``clk`` side if it had reached it. The requester presents it again
        after the reset, and the block treats it as new. A repeated write
@@ -577,11 +593,13 @@ Reset of both domains
 ---------------------
 
 When both resets are asserted, the outcomes of sections 7.1 and 7.2 apply
-together. A pending request is not acknowledged and is not performed again.
+together. At power-up both resets must be asserted together, because the
+``clk`` side's acknowledge level has no reset and is cleared through the
+handshake. A pending request is not acknowledged and is not performed again.
 A pending register write is lost with the reset of the registers. A pending
 codebook write is stored if it had finished before ``rst_n`` took effect and
-is lost otherwise, so the requester writes it again. The resets may be released in either order once
-each has met its minimum length. If ``cfg_rst_n`` is released first, a request
+is lost otherwise, so the requester writes it again. The resets may be
+released in either order once each has met its minimum length. If ``cfg_rst_n`` is released first, a request
 is taken and waits until ``rst_n`` has ended. If ``rst_n`` is released first,
 the stream stays stopped until CONTROL.enable is written.
 
@@ -599,14 +617,16 @@ below.
      - Outcome
    * - ``rst_n``
      - A register request is performed once the ``clk`` side has left reset,
-       at most 4 ``clk`` cycles after release, and is acknowledged within the
-       bound of section 5.2. A beat is not taken until CONTROL.enable has
-       been written to 1, because the reset cleared it.
+       from the cycle after the third ``clk`` edge after the pin is first
+       sampled high, and is acknowledged within the bound of section 5.2.
+       The port could take a beat at the fourth edge, but a beat is not
+       taken until CONTROL.enable has been written to 1, because the reset
+       cleared it.
    * - ``cfg_rst_n``
-     - A register request is taken at most 4 ``cfg_clk`` cycles after
-       release, and not before the ``clk`` side has withdrawn the
-       acknowledge of any access left from before the reset. It is then
-       acknowledged within the bound of section 5.2.
+     - A register request sampled at the second ``cfg_clk`` edge after the
+       pin is first sampled high is taken, but not before the ``clk`` side
+       has withdrawn the acknowledge of any access left from before the
+       reset. It is then acknowledged within the bound of section 5.2.
    * - Both
      - As above. A register request is performed after the later of the
        two releases.

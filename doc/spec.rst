@@ -19,11 +19,11 @@ power iteration, and maps the eigenvector to the best of 256 stored
 phase-shifter codewords. A local search then refines the codeword one element
 at a time. The block reports one codeword and its gain per chain.
 
-The block is a flat ASAP7 hard macro with six SRAM macros and about 50,000
-placed standard cells. Its datapath runs on ``clk`` at 941 ps. A register port
-on ``cfg_clk`` sets the control values, reads the status and loads the two
-codebooks. The ports, registers and their behaviour are specified in the
-document *Beam refinement engine interface*.
+The block is a flat ASAP7 hard macro with six SRAM macros and about 117,000
+standard cells at its first synthesis (section 1.2). Its datapath runs on
+``clk`` at 941 ps. A register port on ``cfg_clk`` sets the control values,
+reads the status and loads the two codebooks. The ports, registers and their
+behaviour are specified in the document *Beam refinement engine interface*.
 
 Four complex multiply-accumulate lanes serve every phase of a refinement.
 The same lanes update the covariance, compute the matrix-vector products of
@@ -35,61 +35,69 @@ arithmetic of section 2.
 Units
 -----
 
-The RTL has one module per file. The units and their first cell estimates are
-listed below.
+The RTL has one module per file. The units and their cell counts at the first
+synthesis of the full design are listed below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 62 20
+   :widths: 18 60 22
 
    * - Unit
      - Function
-     - Estimate (cells)
+     - Cells, first synthesis
    * - ``snapshot_rx``
      - Stream slave with a two-entry skid buffer, framing check and two
        snapshot buffers of 32 complex 12-bit estimates
-     - 3,000
+     - 4,946
    * - ``mac_lane`` (x4)
      - Per-lane operand and select copies, covariance narrowing, complex
        16x16 multiplier, 40-bit accumulator, covariance read-modify-write,
        current and next codeword registers, phase-to-weight table
-     - 6,500 each
+     - about 10,300 each
    * - ``cov_bank`` (x4)
      - Wrapper of ``fakeregfile_128x64``, two-port, 128 words of 64 bits
      - macro
    * - ``vector_file``
      - Vector registers for both chains (16 complex Q1.15 elements each) and
        the per-lane broadcast copies
-     - 2,500
+     - 9,582
    * - ``normalizer``
      - One y store per chain, sum of squares, reciprocal square root, scaling
-     - 8,500
+     - 30,003
    * - ``quantizer``
      - Gain magnitude unit, best-codeword tracking, local search, result
        formatting
-     - 4,000
+     - 10,075
    * - ``codebook`` (x2)
      - Wrapper of ``fakeram_256x128``, single-port, 256 words of 128 bits,
        one per chain
      - macro
    * - ``sequencer``
      - Phase control, bank and codebook addressing, per-lane enables
-     - 1,500
+     - 2,155
    * - ``reg_port``
      - Register port, clock-domain bridge, control and status registers,
        codebook access engine
-     - 2,000
+     - not listed
    * - ``result_port``
      - Result output registers at the east edge
-     - 300
+     - not listed
    * - ``clock_gate``, ``sync_bit``, ``reset_sync``
      - Wrappers of the kit's clock gate and of the synchronizers
-     - small
+     - not listed
 
-The units add up to about 47,800 logic cells. About 1,500 hold buffers on the
-SRAM inputs (section 6.4), the clock tree and timing repair bring the placed
-count near 50,000. This count is an estimate. It is corrected from the first
-synthesis, and the lane count stays as it is.
+The first synthesis of the full design (flow synthesis with Yosys,
+hierarchical, LVT and SLVT libraries) gave 117,020 cells, of which 14,780 are
+flops. The plan's estimate of 50,000 placed cells is corrected to this figure,
+because the requirements give the cell count as an estimate. The lane count
+stays at four (section 1.3).
+
+Since that synthesis each lane has been reduced to one phase-to-weight table,
+a logarithmic shifter for the covariance narrowing and adders of its own
+Brent-Kung form. A lane synthesized alone dropped from about 13,500 to about
+9,100 cells. About 1,500 hold buffers on the SRAM inputs (section 6.4), scan
+replacement, the clock tree and timing repair are added in the flow. The
+placed count of the latest flow run is given in the project's run records.
 
 Lane count
 ----------
@@ -467,10 +475,9 @@ Phases
 ------
 
 The sequencer runs a refinement in five phases: accumulation, shift, power
-iteration, correlation and local search. The cycle figures of this section
-are this design's budget, derived from the lane mapping and the pipeline
-depths. They remain a budget until the workload run and the iteration-latency
-check have measured them.
+iteration, correlation and local search. Each cycle figure of this section
+is marked as a budget, derived from the lane mapping and the pipeline depths
+of the RTL, or as measured, with the run that measured it.
 
 Accumulation
 ------------
@@ -498,38 +505,53 @@ the next chain's first row group arrives before the previous chain's scaling
 has read its own.
 
 One iteration, from the first covariance read to the last normalized element
-written to the vector registers, is limited to 64 + 48 = 112 cycles. The
-steps after the last dispatch cycle are budgeted as follows.
+written to the vector registers, is limited to 64 + 48 = 112 cycles. Its
+parts are listed below. Cycles are counted from the cycle in which a lane
+command is at the lane's inputs.
 
 .. list-table::
    :header-rows: 1
-   :widths: 80 20
+   :widths: 70 15 15
 
-   * - Step after the last dispatch cycle
+   * - Part
      - Cycles
-   * - Bank address, read and operand register
-     - 2
-   * - Narrowing
-     - 1
-   * - Complex multiply and combine
-     - 3
-   * - Accumulate
-     - 1
-   * - Sum of squares of the last row group
-     - 4
-   * - Mantissa shift and seed lookup
-     - 2
-   * - Two Newton steps, three dependent two-cycle multiplies each
-     - 12
-   * - Scaling of 16 elements on four multipliers
-     - 10
-   * - Rounding and write to the vector registers
-     - 2
-   * - Total, against a limit of 48
-     - 37
+     - Figure
+   * - Dispatch of 16 columns to four row groups
+     - 64
+     - budget
+   * - Lane, from the last command to its row sum (``res_valid``)
+     - 7
+     - budget
+   * - Normalizer, from the cycle of the last row group to the last vector
+       write
+     - 27
+     - budget
+   * - Less the cycle from the first command to the first bank read
+     - -1
+     - budget
+   * - Iteration
+     - 97
+     - measured
+   * - Limit
+     - 112
+     -
 
-An iteration thus takes 64 + 37 = 101 cycles, 11 cycles inside its limit.
-Because the tail of 37 cycles is shorter than the other chain's 64 dispatch
+The figure of 97 cycles was measured by the own check iteration_latency on the
+cases snap5_it16 and workload, and it leaves 15 cycles of the limit. The tail
+after the dispatch cycles is 33 cycles against the allowed 48.
+
+The lane multiplies in two stages. The first (``mul1_``) forms the radix-4
+Booth rows of both products of a complex part and reduces them in carry-save
+form, and the second (``mul2_``) is the final adder. The accumulate (``acc1_``)
+follows. A covariance command writes its bank word back 7 cycles after the
+command.
+
+The normalizer takes 28 cycles from the last row group to the last vector
+write, counting both end cycles. It has one Newton multiplier shared by both
+Newton steps and four scaling multipliers. The rounded element is registered
+(``scl2_``) before the write, so the write cycle holds no rounding.
+
+Because the tail of 33 cycles is shorter than the other chain's 64 dispatch
 cycles, the chains follow each other with no gap.
 
 Correlation and local search
@@ -537,15 +559,18 @@ Correlation and local search
 
 In correlation each lane scores its own codeword against the broadcast vector
 element, using its own phase-to-weight table. Four codewords take 16 cycles.
-The codebook is read once in four cycles into the lanes' next-codeword
-registers, and the quantizer's magnitude unit forms each gain, so the lane
-multipliers are never needed for it. A chain's 256 codewords thus take
-64 x 16 = 1,024 cycles.
+The codebook is read once every four cycles into the lanes' next-codeword
+registers, and register accesses use the other cycles. The quantizer's
+magnitude unit forms each gain, so the lane multipliers are never needed for
+it. A chain's 256 codewords thus take 64 x 16 = 1,024 cycles. The quantizer
+holds the winner's phases and its exact correlation sum, so local search never
+reads the codebook.
 
-A local-search step sends one element per cycle to three lanes. Lane 0 forms
-the product for the phase plus one, lane 1 for the phase minus one and lane 2
-for the current phase, and lane 3 is idle. A step takes 16 cycles of
-products, the gain and the comparison, about 34 cycles in all.
+A local-search step sends one element every other cycle to three lanes. Lane
+0 forms the product for the phase plus one, lane 1 for the phase minus one and
+lane 2 for the current phase, and lane 3 is idle. The quantizer has one
+magnitude unit, which takes the two candidates of an element in consecutive
+cycles. A step takes 51 cycles, including the comparison.
 
 Report latency
 --------------
@@ -553,7 +578,7 @@ Report latency
 The report latency is counted from the cycle in which the last beat of a
 set's last snapshot is accepted to the cycle in which the second result is
 output. At eight iterations it must stay within 6,000 cycles. The worst case
-is budgeted below.
+is budgeted below, without the fill of the pipelines between phases.
 
 .. list-table::
    :header-rows: 1
@@ -566,23 +591,46 @@ is budgeted below.
      - 2 x 128 + 8
      - 264
    * - Eight iterations per chain, chains alternating
-     - 16 x 64 + 37
-     - 1,061
+     - 16 x 64 + 33
+     - 1,057
    * - Correlation of 2 x 256 codewords
      - 2 x 1,024 + 10
      - 2,058
    * - Local search, 16 steps per chain
-     - 2 x 16 x 34
-     - 1,088
+     - 2 x 16 x 51
+     - 1,632
    * - Result output
      -
      - 2
    * - Total
      -
-     - 4,473
+     - 5,013
 
-The budget leaves 1,527 cycles, a quarter of the limit, for the pipeline
-depths that the RTL finally needs.
+The measured report latencies are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 25 20
+
+   * - Case
+     - Run
+     - Cycles
+   * - Sustained stream, eight iterations
+     - bench run workload
+     - 4,661
+   * - 16 search steps on both chains, eight iterations (cases full_scale,
+       rank_one and search_tie)
+     - bench run cases
+     - 5,073
+   * - 16 iterations (case snap5_it16)
+     - bench run cases
+     - 5,736
+
+The workload figure is the bench figure ``report_cycles``, and the same run
+measures one snapshot per 128 cycles (``snapshot_cycles``). The worst case
+leaves 927 cycles of the limit. At 16 iterations the limit does not apply.
+With 16 search steps on both chains there, the latency would be about
+5,073 + 8 x 128 = 6,097 cycles.
 
 Clocks, resets and modes
 ========================
@@ -659,11 +707,17 @@ the ports is given in *Beam refinement engine interface*, section 7.
      - The effects of both rows above. Each pin must meet its own minimum
        length, and the two may be released in either order.
 
+At power-up both resets must be asserted together. The acknowledge level on
+the ``clk`` side of the bridge has no reset. It is cleared through the
+handshake, because ``cfg_rst_n`` drops the request level and the ``clk`` side
+then drops its acknowledge level, also while ``rst_n`` is in effect.
+
 Assertion window and minimum length
 -----------------------------------
 
-Cycles below are counted from the first rising edge of the domain's clock at
-which the pin is low, or high for release. The windows are listed below.
+Edges below are counted from the rising edge of the domain's clock that first
+samples the pin low (assertion) or high (release), which is edge 0. The
+windows are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -673,47 +727,38 @@ which the pin is low, or high for release. The windows are listed below.
      - Port stops accepting
      - Port may accept again
    * - ``rst_n``
-     - ``s_axis_tready`` is 0 within 4 ``clk`` cycles. A snapshot not complete
-       by then is discarded.
-     - At most 4 ``clk`` cycles after release
+     - ``s_axis_tready`` and ``res_*`` are 0 after edge 3. Beats can still be
+       taken up to and including edge 3, and they are discarded with the set
+       in progress.
+     - A beat can be taken at edge 4 at the earliest. A register access
+       starts on the ``clk`` side in the cycle after edge 3.
    * - ``cfg_rst_n``
-     - ``reg_ack`` is 0 within 4 ``cfg_clk`` cycles.
-     - At most 4 ``cfg_clk`` cycles after release
+     - ``reg_ack`` and ``reg_rdata`` are 0 after edge 3.
+     - A request sampled at edge 2 is taken, once the ``clk`` side has
+       withdrawn its acknowledge.
 
-The minimum low time of ``rst_n`` is 48 ``clk`` cycles. It must cover the
-path to every flop and the return of a bridge acknowledge that was raised just
-as the reset arrived, so that the ``clk`` side of the bridge is idle, or holds
-only a request still to be performed, when the reset ends. That return is
-derived below at the worst phase of each synchronizer.
+The minimum low time of ``rst_n`` is 48 ``clk`` cycles, and that of
+``cfg_rst_n`` is 8 ``cfg_clk`` cycles. The design needs less, as listed below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 70 30
+   :widths: 16 54 15 15
 
-   * - Step
-     - Time
-   * - Synchronizer and unit copy to every ``clk`` flop, 4 ``clk`` cycles
-     - 3.8 ns
-   * - Acknowledge synchronizer on the ``cfg_clk`` side, 3 ``cfg_clk`` cycles
-     - 12.0 ns
-   * - ``reg_ack`` and fall of the request level, 1 ``cfg_clk`` cycle
-     - 4.0 ns
-   * - Request synchronizer on the ``clk`` side, 3 ``clk`` cycles
-     - 2.8 ns
-   * - Fall of the acknowledge level, 1 ``clk`` cycle
-     - 0.9 ns
-   * - Total, 25 ``clk`` cycles
-     - 23.5 ns
-   * - Minimum, 48 ``clk`` cycles
-     - 45.2 ns
-
-The margin is 23 ``clk`` cycles. It also covers a ``cfg_clk`` slower than the
-nominal 250 MHz down to a period of about 9.4 ns.
-
-The minimum low time of ``cfg_rst_n`` is 8 ``cfg_clk`` cycles. The reset
-reaches every ``cfg_clk`` flop within 4 cycles, and the acknowledge
-synchronizer, which has no reset, holds a settled value 2 cycles later. That is 6
-cycles, which leaves a margin of 2 cycles.
+   * - Reset
+     - Needed for
+     - Needed
+     - Margin
+   * - ``rst_n``
+     - Two cycles to be sampled. The reset must also outlast a codebook read
+       that the register port issued just before it (3 cycles of read latency
+       plus 2), so that the data returns while the port is still in reset.
+     - 6 cycles
+     - 42 cycles
+   * - ``cfg_rst_n``
+     - The ``clk`` side sees the request level low, and the acknowledge of an
+       abandoned access settles.
+     - 3 cycles
+     - 5 cycles
 
 Modes
 -----
@@ -762,39 +807,64 @@ Outline
 -------
 
 The outline is a 3:2 rectangle, wider than tall, sized for a starting
-utilization of 53%. Utilization is the area of the standard cells and macros
-over the core area, taken at the floorplan. The die is the core, with no
-margin. The outline is fixed at RTL freeze. Its first figure is derived below.
+utilization of 53%. Utilization is the area of the standard cells, tap cells
+and macros over the core area, taken at the floorplan. The floorplan script
+derives the outline from the synthesized area. It counts each flop at the
+area of its scan twin, because scan replacement follows the floorplan. It
+takes an even row count of 0.27 um rows and 7.5 sites of 0.054 um per row,
+which makes the core exactly 3:2. The row count is the even number nearest
+to the one at which the used area fills 53% of the core. The die adds a margin of 4 rows
+(1.08 um) above and below the core and 30 sites (1.62 um) at each side.
+
+The outline is frozen at RTL freeze, which has not been declared yet. Until
+then it follows the synthesized area, and its figures are listed below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 70 30
+   :widths: 40 30 30
 
    * - Quantity
-     - Value
-   * - Four banks at 8.36 x 33.60 um
-     - 1,123.6 um\ :sup:`2`
-   * - Two codebooks at 16.72 x 84.00 um
-     - 2,808.9 um\ :sup:`2`
-   * - Standard cells, 50,000 at a mean of 0.12 um\ :sup:`2`
-     - 6,000 um\ :sup:`2`
-   * - Total at 53% utilization
-     - 18,741 um\ :sup:`2`
-   * - 3:2 rectangle of that area
-     - 167.66 x 111.78 um
-   * - Snapped to 414 rows of 0.27 um and 3,105 sites of 0.054 um
-     - 167.67 x 111.78 um
+     - First synthesis
+     - Flow run of the placed design
+   * - Standard cells, flops at scan size
+     - not recorded
+     - 14,982.7 um\ :sup:`2`
+   * - Four banks and two codebooks
+     - 3,932.5 um\ :sup:`2`
+     - 3,932.5 um\ :sup:`2`
+   * - Tap cells
+     - not recorded
+     - 184.1 um\ :sup:`2`
+   * - Used area
+     - not recorded
+     - 19,099.3 um\ :sup:`2`
+   * - Rows x sites
+     - 590 x 4,425
+     - 574 x 4,305
+   * - Core
+     - 238.95 x 159.30 um
+     - 232.47 x 154.98 um
+   * - Die
+     - 242.19 x 161.46 um
+     - 235.71 x 157.14 um
+   * - Utilization
+     - 53.1% predicted
+     - 53.0% predicted, 52.93% measured
 
-The row count is even, and the snapped outline keeps the 3:2 ratio exactly.
-Its core area is 18,742 um\ :sup:`2`. The cell area is an estimate and is
-corrected from the first synthesis before RTL freeze.
+The first synthesis figures replace the plan's 414 rows of 3,105 sites, which
+came from an estimate of 50,000 cells. The flow sizes the outline a second
+time from the floorplan database, because dead-logic removal, tie repair and
+unbuffering at the floorplan remove about 10,000 cells, which left the first
+outline at 50.1%. The measured utilization counts cells, taps and macros over
+the core of the floorplan database.
 
 Regions
 -------
 
-Regions are sized from the synthesized area of their units at a local density
-of at most 60%, with room for the hold buffers on each macro's pin side. With
-the first estimate, the regions are as follows.
+Regions are vertical strips sized from the synthesized area of their units
+at a local density of at most 60%, with room for the hold buffers on each
+macro's pin side. The regions of the flow run of the placed design are listed
+below, with x measured from the die's west edge.
 
 .. list-table::
    :header-rows: 1
@@ -802,40 +872,43 @@ the first estimate, the regions are as follows.
 
    * - Region
      - Contents
-   * - West strip, x 0 to 12 um
+   * - West strip, x 1.62 to 12.26 um
      - ``snapshot_rx``, with the stream pins at mid height
-   * - Lane array, x 12 to 100 um
-     - Banks 0 and 1 against the north edge and banks 2 and 3 against the
-       south edge. Lanes 0 and 1 in the north half, lanes 2 and 3 in the south
-       half.
+   * - Lane array, x 12.26 to 164.20 um
+     - Lanes 0 and 1 in the north half, lanes 2 and 3 in the south half.
+       Banks 0 and 1 against the north edge and banks 2 and 3 against the
+       south edge, the even lanes' banks at the west end and the odd lanes'
+       banks at the east end.
    * - Centre band of the lane array
      - ``vector_file``, ``normalizer`` and ``sequencer``, at equal distance
        from the four lanes
-   * - Codebook zone, x 104 to 150 um
+   * - Codebook zone, x 164.20 to 213.72 um
      - Codebook 0 against the north edge and codebook 1 against the south
        edge, with logic in the space above and below them
-   * - East strip, x 150 to 167.67 um
-     - ``quantizer``, ``reg_port`` and ``result_port``, next to the east pins
+   * - East strip, x 213.72 to 234.09 um
+     - ``quantizer``, ``reg_port``, ``result_port`` and the remaining logic,
+       next to the east pins
 
-The lane array is 88 um wide. After its four banks it offers about
-8,700 um\ :sup:`2` to 38,500 cells (the lanes, vector file, normalizer and
-sequencer), which is about 4,600 um\ :sup:`2` at the mean cell area, or 53%
-local density.
+The west and east strips are sized at 60%. The lane array holds the four
+lanes and the centre units, 12,099 um\ :sup:`2` of cells, at 54% density
+after its four banks.
 
 Macros
 ------
 
 Every macro has its pins on M4 along one vertical edge, which is the west edge
 in orientation R0. Macros are therefore placed only in R0 or MY, because any
-rotation would put the pins on a horizontal edge. Each bank is oriented so
-that its pin edge faces its own lane. Both codebooks are in R0, with their
-pins facing west.
+rotation would put the pins on a horizontal edge. Each bank faces into the
+lane array, so banks 0 and 2 are in MY with their pins east and banks 1 and 3
+in R0 with their pins west. Both codebooks are in R0, with their pins facing
+west.
 
-Each codebook is 84 um tall in a core of 111.78 um, so the two cannot sit one
+Each codebook is 84 um tall in a core of 154.98 um, so the two cannot sit one
 above the other. They are offset in x, codebook 0 at the west side of its
-zone and codebook 1 east of it, with a channel of at least 10 um between
-them. The two macros and the channel take 2 x 16.72 + 10 = 43.44 um of the
-46 um zone.
+zone and codebook 1 east of it. The zone is 5 um of room for hold buffers,
+two codebooks of 16.72 um, a channel of 10 um between them and a 1.08 um
+halo, 49.52 um in all. Macro origins sit on the 48 nm M4 grid, so their pins
+land on tracks.
 
 Pins
 ----
@@ -851,7 +924,8 @@ The pins are placed by edge as listed below.
    * - West
      - Snapshot stream (``s_axis_*``), at mid height
    * - East
-     - Results (``res_*``) and the register port (``reg_*``)
+     - Results (``res_*``) centred at 73% of the height, and the register
+       port (``reg_*``) centred at 25%
    * - South
      - ``clk``, ``cfg_clk``, ``rst_n``, ``cfg_rst_n``, ``scan_en``,
        ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
@@ -866,17 +940,18 @@ Routing layers
 
 Signals are routed on M1 to M7, and M8 and M9 carry power. The top level
 owns one third of the M7 tracks over the whole block for its
-baseband-to-front-end buses. M7 is vertical with a pitch of 0.064 um, so the
-block's width holds 2,620 M7 tracks. Every third track, starting with the
-first, is covered by a routing blockage, which reserves 874 tracks (33.4%) in
-evenly spaced stripes. The floorplan script writes these blockages. The loss
-of M7 moves routes between banks, lanes and normalizer onto M4 to M6, which
-the region plan keeps short.
+baseband-to-front-end buses. M7 is vertical with a pitch of 0.064 um. The
+floorplan script covers 32 of every 96 tracks with a routing blockage, as
+stripes 2.016 um wide at a period of 6.144 um. It shifts the stripes to bring
+the reserved share nearest one third and to leave equal ends. In the flow run
+of the placed design the die holds 3,683 M7 tracks, of which 1,228 (33.3%)
+are reserved in 39 stripes. The loss of M7 moves routes between banks, lanes
+and normalizer onto M4 to M6, which the region plan keeps short.
 
 Power grid and IR drop
 ----------------------
 
-The grid has M1 rails, M5 and M6 straps, via stacks through the M7 tracks left
+The grid has M1 and M2 rails, M5 and M6 straps, M7 straps in the bands left
 free by the reservation, and M8 and M9 straps. The M9 straps are the block's
 supply pins. M5 straps over each macro join the macro's M4 supply pins.
 
@@ -950,11 +1025,10 @@ Clock crossings
 The only crossings are the bridge's handshake levels, which pass through
 two-stage synchronizers, and the request fields and read data, which are held
 stable for at least two cycles of the capturing clock before the synchronized
-handshake qualifies them. These paths are bounded by one period of the
-capturing clock, 941 ps into ``clk`` and 4.0 ns into ``cfg_clk``, and have no
-hold check. The reset pins are asynchronous inputs that enter only the first
-stage of their own synchronizers, and they are bounded in the same way by one
-period of their own clock.
+handshake qualifies them. Every path between the two clocks is bounded by
+one ``clk`` period, 941 ps, in both directions, and has no hold check. The
+reset pins are asynchronous inputs that enter only the first stage of their
+own synchronizers, and each is bounded by one period of its own clock.
 
 Critical paths
 --------------
@@ -974,8 +1048,8 @@ The paths below set the structure of the pipeline.
        and the read leave 671 ps for the wire to the lane and the flop's
        setup. Narrowing is the next stage.
    * - Multiply
-     - Radix-4 Booth encoding, a compressor tree with the complex combine
-       folded in, and a final adder, over three stages
+     - Radix-4 Booth rows of both products of a complex part, reduced in
+       carry-save form in the first stage, and a final adder in the second
    * - Accumulate
      - A single-cycle 40-bit loop, with a registered product at its input
    * - Broadcast
@@ -1003,20 +1077,43 @@ Stage balance
 -------------
 
 The registers of the multiply, accumulate, sum-of-squares, reciprocal square
-root and scaling pipelines carry their stage in their names, with the
-prefixes ``mul1_`` to ``mul3_``, ``acc1_``, ``red``, ``rsq`` and ``scl``
-followed by the stage number. The stage-slack report groups endpoints by these
-prefixes and takes the worst setup slack of each stage. The spread between
-the best and the worst stage must stay within 188 ps, which is 20% of the
-941 ps period rounded down.
+root and scaling pipelines carry their stage in their names. The stages are
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Prefix
+     - Stage
+   * - ``mul1_``
+     - Lane multiplier, Booth rows and carry-save reduction
+   * - ``mul2_``
+     - Lane multiplier, final adder
+   * - ``acc1_``
+     - Lane accumulator, the single-cycle 40-bit loop
+   * - ``red1_``, ``red2_``
+     - Normalizer, squarer rows and sum of squares
+   * - ``rsq1_``
+     - Mantissa shift and seed lookup
+   * - ``rsq2_``, ``rsq3_``
+     - Newton multiplier, first and second half with rounding
+   * - ``scl1_``, ``scl2_``
+     - Scaling multiplier trees, then final add, rounding and saturation
+
+The own check stage_slack groups the endpoints by these prefixes and reports
+the worst setup slack of each stage. The spread between the best and the
+worst stage must stay within 188 ps, which is 20% of the 941 ps period
+rounded down.
 
 Stages are cut by delay and not by operation. A first estimate from the slow
-Liberty puts the seed lookup at about 110 ps of logic and the mantissa shift
+Liberty put the seed lookup at about 110 ps of logic and the mantissa shift
 at about 370 ps, 260 ps apart, which would break the spread if each had its
-own cycle. The shift and the seed lookup therefore share a cycle, and the
-rounding of the scaled result shares a cycle with the write to the vector
-registers. Logic depths are checked against the slow Liberty before the RTL
-is written.
+own cycle. The shift and the seed lookup therefore share a cycle. The rounded
+element is registered in ``scl2_`` before the write to the vector registers.
+Synthesis sizes an unregistered output path of a unit to the unit's worst
+depth, because it does not see the budget at the unit's port, so rounding in
+the write cycle arrived at the port 875 ps after the clock.
 
 Threshold-voltage mix
 ---------------------
@@ -1028,32 +1125,69 @@ cells, to keep the block inside the thermal budget of the modem.
 Targets
 =======
 
-The targets and the check that judges each are listed below.
+The targets and the run or check that judges each are listed below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 50
+   :widths: 45 55
 
    * - Target
-     - Check
+     - Judged by
    * - Periods, uncertainties and port budgets of section 6.2
-     - Sign-off timing in ``func`` and ``shift``
+     - Sign-off timing in ``func`` and ``shift`` at the slow and fast
+       corners
    * - One snapshot per 128 cycles, both results within 6,000 cycles
-     - Workload run (``bench_snapshot_cycles``, ``bench_report_cycles``)
+     - Bench run workload (``bench_snapshot_cycles``,
+       ``bench_report_cycles``)
    * - One iteration within 112 cycles
-     - Iteration-latency check on the RTL
+     - Own check iteration_latency
    * - At most 24 loads on operand and enable registers
-     - Fanout script on the routed netlist
+     - Own check fanout on the routed netlist
    * - Stage-slack spread within 188 ps
-     - Stage-slack report after placement and after routing
+     - Own check stage_slack after placement and after routing
    * - 53% utilization, 3:2 outline, M7 reservation, pin sides, macro
        orientation, scan chains, routing layers
-     - Floorplan check
+     - Own check floorplan
    * - SLVT at most 35% of cells
-     - Threshold-voltage count on the final netlist
+     - Own check vt_mix on the final netlist
    * - Static IR drop at most 2% per rail
      - Sign-off IR analysis
    * - No control output unknown after reset
-     - Four-state simulation
+     - Own check xprop
    * - Scan shift through every chain
-     - Scan shift simulation
+     - Own check scan_shift
+
+The figures measured so far against these targets are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Figure
+     - Value
+     - Run
+   * - Snapshot interval
+     - 128 cycles
+     - Bench run workload
+   * - Report latency, workload
+     - 4,661 cycles
+     - Bench run workload
+   * - Report latency, worst case at eight iterations
+     - 5,073 cycles
+     - Bench run cases
+   * - Power iteration
+     - 97 cycles
+     - Own check iteration_latency
+   * - Register access latency
+     - 5 to 6 ``cfg_clk`` cycles
+     - Bench run regs
+   * - Cells
+     - 117,020
+     - First flow synthesis
+   * - Utilization at the floorplan
+     - 52.93%
+     - Flow run of the placed design
+
+Stage slack, fanout and the Vt share are reported by the own checks
+stage_slack, fanout and vt_mix. Their latest figures, and the placed cell
+count, are given in the project's run records.
