@@ -866,6 +866,9 @@ module beam_refine_tb;
   // Case list run
   // ---------------------------------------------------------------------------
 
+  string rewrite      = "";
+  bit    rewrite_done = 1'b0;
+
   task automatic test_cases();
     string list;
     string names[$];
@@ -883,13 +886,149 @@ module beam_refine_tb;
           names.push_back(list.substr(start, i - 1));
         start = i + 1;
       end
+    rewrite = "";
+    void'($value$plusargs("rewrite=%s", rewrite));
     foreach (names[i]) begin
       play_case(names[i], gaps);
       if (i == 0) begin
         reg_read_check(ADDR_CONTROL, ALL_BITS, control_word(1'b1, case_iterations, case_snapshots),
                        "CONTROL after the first case");
       end
+      if (names[i] == rewrite) begin
+        require(gaps == 0, "+rewrite= needs a run without gaps");
+        replay_with_rewrite();
+        rewrite_done = 1'b1;
+      end
     end
+    if (rewrite.len() > 0)
+      check(rewrite_done, {"+rewrite= names a case that was not played: ", rewrite});
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Winning codeword rewritten after scoring
+  // ---------------------------------------------------------------------------
+
+  // Local-search steps from the winning codeword to the final phases. The gain
+  // rises with every step, so the search never comes back to a state and each
+  // element moves one way only.
+  function automatic int search_steps(int chain);
+    logic [127:0] winner;
+    int steps;
+    int distance;
+    winner = case_codebook[chain][case_expect[chain][127:120]];
+    steps = 0;
+    for (int i = 0; i < 16; i++) begin
+      distance = int'(6'(case_expect[chain][6 * i +: 6] - winner[8 * i +: 6]));
+      steps += distance < 32 ? distance : 64 - distance;
+    end
+    return steps;
+  endfunction
+
+  // Every element moves by 1 to 63 phase states, and the unused bits change
+  // too, so the word is new in every field
+  function automatic logic [127:0] moved_codeword(logic [127:0] word);
+    logic [127:0] moved;
+    for (int i = 0; i < 16; i++) begin
+      moved[8 * i +: 6] = word[8 * i +: 6] + 6'(random_range(1, 63));
+      moved[8 * i + 6 +: 2] = 2'(random_word());
+    end
+    return moved;
+  endfunction
+
+  // Writes all four quarters of a codeword back to back from the given cycle
+  // on, and checks that the last write was acknowledged before the result of
+  // that chain, so the rewrite reached the macro while the chain still ran
+  task automatic rewrite_codeword(int chain, int word, logic [127:0] value, longint start,
+                                  int results_before, string what);
+    while (cyc < start)
+      @(posedge clk);
+    for (int quarter = 0; quarter < 4; quarter++)
+      reg_write_word(codebook_address(chain, word, quarter), quarter_of(value, quarter), quarter != 3);
+    shadow[chain][word] = value;
+    $display("%s: codeword %0d of chain %0d written from cycle %0d to %0d after the last beat",
+             what, word, chain, start - last_beat_accept, cyc - last_beat_accept);
+    check(results_seen <= results_before + chain,
+          $sformatf("%s: chain %0d result came before the rewrite was acknowledged", what, chain));
+  endtask
+
+  // Plays the loaded case again and rewrites each chain's winning codeword
+  // after it was scored. The results must not change, because local search
+  // starts from the scored phases and exact correlation held in the quantizer.
+  task automatic replay_with_rewrite();
+    bit aborted;
+    longint result_time[0:1];
+    longint distance;
+    longint search_lead;
+    longint scored_lead;
+    int winner[0:1];
+    int steps[0:1];
+    int results_before;
+    logic [127:0] original[0:1];
+    logic [127:0] rewritten[0:1];
+    logic [127:0] scored;
+
+    // result cycles of the undisturbed play, counted from the last beat
+    result_time[0] = last_first_result;
+    result_time[1] = last_report_cycles;
+    distance = result_time[1] - result_time[0];
+    for (int chain = 0; chain < 2; chain++) begin
+      winner[chain] = int'(case_expect[chain][127:120]);
+      steps[chain] = search_steps(chain);
+      original[chain] = case_codebook[chain][winner[chain]];
+    end
+    $display("rewrite of case %s: results %0d and %0d cycles after the last beat, winners %0d and %0d, %0d and %0d search steps",
+             case_name, result_time[0], result_time[1], winner[0], winner[1], steps[0], steps[1]);
+
+    // A search of S steps evaluates S + 1 rounds of candidates, and each round
+    // has at least 16 product cycles, so with S = 16 the search of a chain
+    // begins at least 272 cycles before its result. The first write starts 20
+    // cycles inside that bound. Four writes back to back take about 130
+    // cycles, and the last acknowledge is checked against the result.
+    require(steps[0] == 16 && steps[1] == 16, "+rewrite= needs a case with 16 search steps in both chains");
+    search_lead = 16 * (steps[0] + 1) - 20;
+
+    // The chains run correlation, local search and result in turn. With equal
+    // search lengths, chain 0's correlation ends about distance - 1024 cycles
+    // before its result R0, so it reads codeword n at about R0 - distance + 4n.
+    // The extra rewrite of chain 0 starts 300 cycles after its winner was
+    // read, and with the winner among the first 100 codewords it ends at
+    // least 150 cycles before the last read.
+    require(winner[0] < 100, "+rewrite= needs chain 0's winner among the first 100 codewords");
+    scored_lead = distance - 4 * winner[0] - 300;
+
+    enable_set(1'b1, case_iterations, case_snapshots);
+    arm_results();
+    results_before = results_seen;
+    stream_beats(0, case_beat_count - 1, aborted);
+    scored = moved_codeword(original[0]);
+    rewritten[0] = moved_codeword(original[0]);
+    rewritten[1] = moved_codeword(original[1]);
+    rewrite_codeword(0, winner[0], scored, last_beat_accept + result_time[0] - scored_lead,
+                     results_before, "rewrite in correlation after scoring");
+    rewrite_codeword(0, winner[0], rewritten[0], last_beat_accept + result_time[0] - search_lead,
+                     results_before, "rewrite in local search");
+    rewrite_codeword(1, winner[1], rewritten[1], last_beat_accept + result_time[1] - search_lead,
+                     results_before, "rewrite in local search");
+    expected_frame_errors += case_frame_errors;
+    expected_sets++;
+    wait_results(last_beat_accept);
+    $display("rewrite of case %s: results %0d and %0d cycles after the last beat",
+             case_name, last_first_result, last_report_cycles);
+    check_status_after_set();
+
+    // the writes landed, then the case's codewords go back
+    for (int chain = 0; chain < 2; chain++)
+      for (int quarter = 0; quarter < 4; quarter++)
+        read_codebook_quarter(chain, winner[chain], quarter, "rewritten winner", 1'b1);
+    for (int chain = 0; chain < 2; chain++) begin
+      check(shadow[chain][winner[chain]] !== original[chain], "the rewrite changed the winner");
+      for (int quarter = 0; quarter < 4; quarter++)
+        reg_write_word(codebook_address(chain, winner[chain], quarter), quarter_of(original[chain], quarter), 1'b1);
+      shadow[chain][winner[chain]] = original[chain];
+    end
+    for (int chain = 0; chain < 2; chain++)
+      for (int quarter = 0; quarter < 4; quarter++)
+        read_codebook_quarter(chain, winner[chain], quarter, "restored winner", !(chain == 1 && quarter == 3));
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1259,6 +1398,28 @@ module beam_refine_tb;
       run_loaded_case(round % 2 ? 25 : 0);
     end
 
+    // rst_n after beat 4 of a snapshot, with the source going on with beats
+    // 5 to 8 once the port is open again. They arrive as a fragment with an
+    // early tlast, which is discarded and counted, and the snapshots that
+    // follow make up the set.
+    enable_set(1'b1, case_iterations, case_snapshots);
+    arm_results();
+    beats_accepted = 0;
+    stream_beats(0, 8 * 2 + 3, aborted);
+    reset_clk_domain(0);
+    check(!aborted && beats_accepted == 8 * 2 + 4, "beats 1 to 4 of the third snapshot taken before rst_n");
+    check_after_clk_reset(1'b1);
+    enable_set(1'b1, case_iterations, case_snapshots);
+    framed.delete();
+    framed_errors = 1;
+    for (int beat = 8 * 2 + 4; beat < 8 * 3; beat++)
+      framed.push_back(case_beats[beat]);
+    for (int beat = 0; beat < case_beat_count; beat++)
+      framed.push_back(case_beats[beat]);
+    play_framed(0);
+    $display("rst_n after beat 4: results %0d and %0d cycles after the last beat",
+             last_first_result, last_report_cycles);
+
     // cfg_rst_n alone during a set leaves the set and CONTROL alone
     for (int round = 0; round < 3; round++) begin
       control = control_word(1'b1, case_iterations, case_snapshots);
@@ -1302,6 +1463,8 @@ module beam_refine_tb;
     int sweep_before;
     int sweep_after;
     int lost_before;
+    longint corr_start;
+    int clk_span;
 
     sweep_before = 0;
     sweep_after = 0;
@@ -1312,6 +1475,7 @@ module beam_refine_tb;
     reg_read_check(ADDR_CONTROL, ALL_BITS, CONTROL_RESET, "CONTROL after reset");
     span = ((2 * reg_latency + 4) * CFG_PERIOD_PS) / clk_ps;
     $display("rst_n sweep over %0d clk cycles of a transfer", span);
+    clk_span = span;
 
     // rst_n alone in each clk cycle of a codebook transfer
     for (int offset = 0; offset < span; offset++) begin
@@ -1393,6 +1557,62 @@ module beam_refine_tb;
     $display("cfg_rst_n sweep: %0d of %0d requests presented again", reg_lost - lost_before, 2 * span);
     check(reg_lost > lost_before, "the cfg_rst_n sweep loses some requests");
 
+    // An undisturbed set gives the result cycles R0 and R1 after the last
+    // beat. Chain 1 of this case takes no search step, so only one round of
+    // candidates, a few tens of cycles, lies between its last correlation read
+    // and R1. Its 1,024 read cycles therefore cover R1 - 1040 to R1 - 100, and
+    // a transfer that starts at R1 - 600 stays inside them with its reset.
+    load_codebooks(1'b0);
+    enable_set(1'b1, case_iterations, case_snapshots);
+    run_loaded_case(0);
+    corr_start = last_report_cycles - 600;
+    require(search_steps(1) == 0 && corr_start > last_first_result + 100,
+            "the correlation sweep needs chain 1 without search steps");
+
+    // rst_n alone in each clk cycle of a codebook write during correlation,
+    // whose access can wait a cycle more for the macro
+    sweep_before = 0;
+    sweep_after = 0;
+    span = clk_span + (2 * CFG_PERIOD_PS) / clk_ps;
+    for (int offset = 0; offset < span; offset++) begin
+      int results_before;
+      bit aborted;
+      word = random_range(0, 255);
+      quarter = random_range(0, 3);
+      data = random_word();
+      enable_set(1'b1, case_iterations, case_snapshots);
+      arm_results();
+      results_before = results_seen;
+      stream_beats(0, case_beat_count - 1, aborted);
+      while (cyc < last_beat_accept + corr_start)
+        @(posedge clk);
+      check(results_seen == results_before + 1, "chain 0 reported before the write in chain 1's correlation");
+      acks_before = acks_seen;
+      fork
+        begin
+          reg_write_word(codebook_address(1, word, quarter), data);
+          shadow[1][word][32 * quarter +: 32] = data;
+        end
+        begin
+          @(posedge reg_req);
+          repeat (offset) @(posedge clk);
+          acks_at_assert = acks_seen;
+          reset_clk_domain(0);
+        end
+      join
+      if (acks_seen == acks_before + 1 && acks_at_assert == acks_before)
+        sweep_after++;
+      else if (acks_at_assert == acks_before + 1)
+        sweep_before++;
+      if (rst_active)
+        wait (!rst_active);
+      check_after_clk_reset(1'b1);
+      read_codebook_quarter(1, word, quarter, $sformatf("write in correlation across rst_n at offset %0d", offset));
+    end
+    $display("rst_n sweep in correlation over %0d clk cycles: %0d writes acknowledged before the reset, %0d after it",
+             span, sweep_before, sweep_after);
+    check(sweep_before > 0 && sweep_after > 0, "the rst_n sweep in correlation covers both outcomes");
+
     // the block still refines correctly
     load_codebooks(1'b0);
     enable_set(1'b1, case_iterations, case_snapshots);
@@ -1464,7 +1684,7 @@ module beam_refine_tb;
       "regs":         limit = 400000.0;
       "framing":      limit = 250000.0;
       "reset_stream": limit = 300000.0;
-      "reset_reg":    limit = 200000.0;
+      "reset_reg":    limit = 450000.0;
       "reset_both":   limit = 250000.0;
       default:        limit = 10000.0;
     endcase
