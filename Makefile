@@ -12,7 +12,7 @@ NUM_CORES    ?= $(THREADS)
 include flow/flow.mk
 include checks/checks.mk
 
-.PHONY: test ci function flow-ci early cases model-check docs signoff
+.PHONY: test ci function flow-ci early cases model-check docs signoff picture
 
 # -----------------------------------------------------------------------------
 # Continuous integration
@@ -56,3 +56,18 @@ docs:
 
 signoff: final
 	$(SIGNOFF) run $(SIGNOFF_CFG) -j $(THREADS)
+
+# -----------------------------------------------------------------------------
+# Layout picture
+# -----------------------------------------------------------------------------
+
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+PICTURE_DB     ?= $(firstword $(wildcard $(FLOW_RESULTS)/6_final.odb) $(FLOW_RESULTS)/3_place.odb)
+PICTURE_LEFS    = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/, \
+                  asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef \
+                  fakeregfile_128x64.lef fakeram_256x128.lef)
+
+picture: $(PICTURE_DB)
+	mkdir -p build/picture
+	PICTURE_DB=$< PICTURE_DEF=build/picture/layout.def $(OPENROAD) -no_init -exit flow/write_def.tcl
+	$(KLAYOUT_PYTHON) flow/layout_picture.py build/picture/layout.def build/picture/layout.png $(PICTURE_LEFS)

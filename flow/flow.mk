@@ -1,0 +1,54 @@
+# -----------------------------------------------------------------------------
+# flow.mk: implementation targets through ORFS
+# -----------------------------------------------------------------------------
+
+FLOW_HOME     ?= /opt/orfs/flow
+FLOW_BUILD    ?= build/flow
+NUM_CORES     ?= 8
+OPENROAD      ?= openroad
+
+# The platform sets DONT_USE_CELLS itself, so only the command line can add
+# DFFHQx4, which has no scan twin.
+FLOW_DONT_USE  = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+FLOW_CONFIG    = $(abspath flow/config.mk)
+FLOW_WORK      = $(abspath $(FLOW_BUILD))
+FLOW_RESULTS   = $(FLOW_WORK)/results/asap7/beam_refine/base
+ORFS           = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
+                 WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)"
+
+.PHONY: synth floorplan place cts route final check-floorplan flow-clean
+
+# Stages whose input files changed in content are removed first; the rest are
+# kept whatever their dates.
+synth:
+	python3 flow/stage_guard.py $(FLOW_WORK)
+	$(ORFS) synth
+
+# The outline is sized twice: first from the synthesized netlist, then from
+# the netlist on the floorplan, after dead logic, tie and buffer repair and
+# scan replacement. A changed outline rewrites pins.tcl, so ORFS redoes 2_1.
+floorplan: synth
+	$(OPENROAD) -python -exit flow/floorplan.py --synth $(FLOW_RESULTS)/1_synth.odb --out $(FLOW_WORK)/floorplan
+	$(ORFS) 2_1_floorplan
+	$(OPENROAD) -python -exit flow/floorplan.py --synth $(FLOW_RESULTS)/2_1_floorplan.odb --out $(FLOW_WORK)/floorplan
+	$(ORFS) floorplan
+
+place: floorplan
+	$(ORFS) place
+
+cts: place
+	$(ORFS) cts
+
+route: cts
+	$(ORFS) route
+
+final: route
+	$(ORFS) finish
+
+check-floorplan: place
+	$(OPENROAD) -python -exit flow/check_floorplan.py --floorplan $(FLOW_RESULTS)/2_floorplan.odb \
+	  --placed $(FLOW_RESULTS)/3_place.odb --summary $(FLOW_WORK)/floorplan/floorplan.json --config $(FLOW_CONFIG)
+
+flow-clean:
+	rm -rf $(FLOW_WORK)
