@@ -20,7 +20,7 @@ include checks/checks.mk
 
 test: ci
 
-ci: model-check function flow-ci early check-floorplan
+ci: model-check function check-iteration-latency check-xprop flow-ci early check-floorplan
 
 function:
 	$(SIGNOFF) run $(SIGNOFF_CFG) -j $(THREADS) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
