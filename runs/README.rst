@@ -1,0 +1,99 @@
+====
+Runs
+====
+
+The table below lists every run that decided something, with the figures of
+the stage it reached. Slack is at the slow corner (SS) in ``func`` with the
+project's constraints, hold at the fast corner (FF). A dash marks a figure
+that the stage does not give. Each run has a record in this folder.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 20 10 9 10 9 7 12 15
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - S1
+     - synthesis (failed)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``s1_synthesis.rst``
+   * - S2
+     - synthesis
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 18,853
+     - ``s1_synthesis.rst``
+   * - F1
+     - floorplan (PDN stopped)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``f1_pdn.rst``
+   * - P1
+     - detailed placement
+     - +3.0
+     - 0
+     - -14.7
+     - \-
+     - \-
+     - 18,685
+     - ``p1_placement.rst``
+   * - C1
+     - clock tree
+     - -0.36
+     - -0.36
+     - +10.5
+     - \-
+     - \-
+     - 20,218
+     - ``c1_clock_tree.rst``
+   * - C2
+     - clock tree
+     - -0.36
+     - -0.36
+     - +10.5
+     - \-
+     - \-
+     - 20,104
+     - ``c1_clock_tree.rst``
+   * - B1
+     - bench, random start
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``b1_random_start.rst``
+   * - M1
+     - mutants
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``m1_mutants.rst``
+
+Area is cells and macros. P1 holds ideal clocks and placement parasitics, and
+its hold figure is before hold repair. C1 and C2 hold propagated clocks and
+placement parasitics. No run has been routed yet, so no overflow or DRC
+figure exists.
