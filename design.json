@@ -58,7 +58,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=cases +cases=zero,rank_one,equal_diag,equal_gain +rewrite=rank_one",
+      "+test=cases +cases=zero,rank_one,equal_diag,antiphase,equal_gain +rewrite=rank_one",
       "+test=cases +cases=search_tie,phase_wrap,full_scale,framing +gaps=30 +seed=3",
       "+test=regs +seed=1",
       "+test=framing +seed=2",

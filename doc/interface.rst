@@ -266,10 +266,10 @@ The block samples ``reg_req``, ``reg_write``, ``reg_addr`` and ``reg_wdata`` at
 every rising edge of ``cfg_clk``. A requester raises ``reg_req`` with the
 other fields and holds all four unchanged until it sees ``reg_ack`` at 1.
 ``reg_ack`` is 1 for exactly one cycle per request, and for a read
-``reg_rdata`` is valid in that cycle. Outside the acknowledge cycle of a read,
-``reg_rdata`` has no meaning. Requests are served one at a time, in order. A
-requester that changes the fields or lowers ``reg_req`` before the
-acknowledge gets no defined outcome.
+``reg_rdata`` is valid in that cycle. In the acknowledge cycle of a write,
+``reg_rdata`` is 0. In every other cycle it has no meaning. Requests are
+served one at a time, in order. A requester that changes the fields or lowers
+``reg_req`` before the acknowledge gets no defined outcome.
 
 ``reg_req`` at 1 in the cycle after the acknowledge cycle is a new request.
 The sample taken at the end of the acknowledge cycle, where the requester
@@ -531,6 +531,12 @@ Resets at the ports
 The reset windows and minimum lengths are given in *Beam refinement engine
 specification*, section 4.4. Every statement below assumes that each reset
 meets its minimum length.
+
+With ``test_mode`` at 1 and ``scan_en`` at 0, each reset pin acts on its
+domain without its synchronizer, so a port takes nothing after the first edge
+of its clock after the pin is first sampled low, and the outcomes below
+otherwise apply. Functional mode is entered from test mode with a reset of
+both domains, with ``test_mode`` lowered while both pins are low.
 
 Reset of ``clk`` alone
 ----------------------

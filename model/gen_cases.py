@@ -188,6 +188,34 @@ def case_equal_diag(out):
         assert len(diagonal) == 1 and r["start"] == 0
         for other in range(1, model.ELEMENTS):
             assert model.power_iterate(r["narrowed"], other, iterations)[0] != r["vector"]
+    return codebooks
+
+
+def antiphase_chain(rng, amplitude):
+    # Two snapshots give a rank-two matrix whose largest diagonal is the start
+    # element, while the dominant vector sits mostly on another element in
+    # antiphase to it. The iteration then broadcasts a real part below -0.75.
+    strong, start = (int(i) for i in rng.choice(model.ELEMENTS, 2, replace=False))
+    main = (rng.normal(size=model.ELEMENTS) + 1j * rng.normal(size=model.ELEMENTS)) * 0.08
+    main[strong] = -0.8
+    main[start] = numpy.sqrt(rng.uniform(0.05, 0.2))
+    main /= numpy.linalg.norm(main)
+    other = -numpy.conj(main[start]) * main
+    other[start] += 1
+    other /= numpy.linalg.norm(other)
+    ratio = rng.uniform(0.7, 0.85)
+    return [quantize(amplitude * main), quantize(amplitude * numpy.sqrt(ratio) * other)]
+
+
+def case_antiphase(out, codebooks):
+    rng = numpy.random.default_rng(12)
+    chain0 = antiphase_chain(rng, 1500.0)
+    chain1 = antiphase_chain(rng, 40.0)
+    _, _, results = write_case(out, "antiphase", stream(join(chain0, chain1)), 16, codebooks)
+    assert results[0]["shift"] > 0 and results[1]["shift"] < 0
+    for r in results:
+        lowest = min(element[0] for v, _ in r["trace"] for element in v)
+        assert lowest < -24576 and r["start"] != r["trace"][-1][0].index(min(r["vector"]))
 
 
 def case_equal_gain(out):
@@ -297,7 +325,8 @@ def main():
     case_snap5_it16(out)
     case_zero(out)
     case_rank_one(out)
-    case_equal_diag(out)
+    shared_codebooks = case_equal_diag(out)
+    case_antiphase(out, shared_codebooks)
     case_equal_gain(out)
     case_search_tie(out)
     case_phase_wrap(out)

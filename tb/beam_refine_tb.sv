@@ -14,6 +14,7 @@ module beam_refine_tb;
   localparam int          RESET_CYCLES     = 48;
   localparam int          CFG_RESET_CYCLES = 8;
   localparam int          RESET_WINDOW     = 4;
+  localparam int          BYPASS_WINDOW    = 2;
   localparam int          CFG_PERIOD_PS    = 4000;
   localparam int          REG_TIMEOUT      = 200;
   localparam int          RESULT_TIMEOUT   = 20000;
@@ -35,6 +36,7 @@ module beam_refine_tb;
   logic         cfg_clk       = 1'b0;
   logic         rst_n         = 1'b0;
   logic         cfg_rst_n     = 1'b0;
+  logic         test_mode     = 1'b0;
   logic [95:0]  s_axis_tdata  = '0;
   logic         s_axis_tvalid = 1'b0;
   logic         s_axis_tlast  = 1'b0;
@@ -58,7 +60,7 @@ module beam_refine_tb;
     .rst_n         (rst_n),
     .cfg_rst_n     (cfg_rst_n),
     .scan_en       (1'b0),
-    .test_mode     (1'b0),
+    .test_mode     (test_mode),
     .scan_in       (8'h00),
     .scan_out      (scan_out),
     .s_axis_tdata  (s_axis_tdata),
@@ -228,13 +230,14 @@ module beam_refine_tb;
   longint cfg_first     = 1;
   int     clk_resets    = 0;
   int     cfg_resets    = 0;
+  int     reset_window  = RESET_WINDOW;
 
   function automatic bit clk_past_window();
-    return rst_active && (cyc + 1 >= rst_first + RESET_WINDOW);
+    return rst_active && (cyc + 1 >= rst_first + reset_window);
   endfunction
 
   function automatic bit cfg_past_window();
-    return cfg_active && (ccyc + 1 >= cfg_first + RESET_WINDOW);
+    return cfg_active && (ccyc + 1 >= cfg_first + reset_window);
   endfunction
 
   function automatic bit clk_judged();
@@ -297,7 +300,7 @@ module beam_refine_tb;
 
   always @(negedge clk) begin
     if (clk_judged() && !run_done) begin
-      if (rst_active && cyc + 1 >= rst_first + RESET_WINDOW) begin
+      if (rst_active && cyc + 1 >= rst_first + reset_window) begin
         stream_closed_checks++;
         check(!s_axis_tready,
               $sformatf("s_axis_tready high %0d cycles after rst_n was sampled low",
@@ -315,7 +318,9 @@ module beam_refine_tb;
   // ---------------------------------------------------------------------------
 
   bit reg_outstanding = 1'b0;
+  bit reg_is_write    = 1'b0;
   bit ack_previous    = 1'b0;
+  int write_acks      = 0;
   int acks_seen       = 0;
   int accesses_done   = 0;
 
@@ -330,6 +335,11 @@ module beam_refine_tb;
         if (cfg_past_window())
           fail($sformatf("reg_ack %0d cycles after cfg_rst_n was sampled low",
                          ccyc + 1 - cfg_first));
+        if (reg_outstanding && reg_is_write) begin
+          write_acks++;
+          check(reg_rdata === '0,
+                $sformatf("reg_rdata 0x%08h in the acknowledge cycle of a write to 0x%03h", reg_rdata, reg_addr));
+        end
       end
       ack_previous = reg_ack;
     end
@@ -421,6 +431,7 @@ module beam_refine_tb;
     reg_addr = address;
     reg_wdata = write ? data : random_word();
     reg_outstanding = 1'b1;
+    reg_is_write = write;
   endtask
 
   // One access. With hold set the request stays driven after the
@@ -729,7 +740,7 @@ module beam_refine_tb;
     waited = 0;
     forever begin
       @(negedge clk);
-      if (stream_closed && cyc + 1 >= rst_first + RESET_WINDOW) begin
+      if (stream_closed && cyc + 1 >= rst_first + reset_window) begin
         aborted = 1'b1;
         break;
       end
@@ -1669,6 +1680,72 @@ module beam_refine_tb;
       enable_set(1'b1, case_iterations, case_snapshots);
       run_loaded_case(round % 2 ? 25 : 0);
     end
+    test_mode_resets();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Resets in test mode
+  // ---------------------------------------------------------------------------
+
+  // In test mode the reset pins bypass the synchronizers, so both ports close
+  // two edges after their pin is first sampled low instead of four. A bypass
+  // that held the logic in reset with the pins high would stop the set and
+  // the register accesses here.
+  task automatic test_mode_resets();
+    bit aborted;
+    int closed_before;
+
+    // switching with both pins high changes no reset
+    @(posedge clk);
+    #(ps(random_range(1, clk_ps - 1)));
+    test_mode = 1'b1;
+    reset_window = BYPASS_WINDOW;
+    reg_read_check(ADDR_STATUS, ALL_BITS, {8'b0, 8'(expected_sets), 8'(expected_frame_errors), 8'b0},
+                   "STATUS after test_mode was raised");
+
+    // both resets hit a set and register traffic, then a set in test mode
+    closed_before = stream_closed_checks;
+    enable_set(1'b1, case_iterations, case_snapshots);
+    traffic_stop = 1'b0;
+    reg_hold_reset = 1'b1;
+    fork
+      stream_beats(0, case_beat_count - 1, aborted);
+      background_reads();
+      begin
+        repeat (random_range(100, 300)) @(posedge clk);
+        fork
+          reset_clk_domain(0);
+          begin
+            #(ps(random_range(0, 2 * CFG_PERIOD_PS)));
+            reset_cfg_domain(0);
+          end
+        join
+        traffic_stop = 1'b1;
+      end
+    join
+    check(stream_closed_checks > closed_before + RESET_CYCLES - BYPASS_WINDOW,
+          "s_axis_tready checked in the test mode reset");
+    check_after_clk_reset(1'b1);
+    enable_set(1'b1, case_iterations, case_snapshots);
+    run_loaded_case(0);
+    $display("test mode: resets released at %0.3f and %0.3f ns, set reported %0d cycles after its last beat",
+             clk_release_time, cfg_release_time, last_report_cycles);
+
+    // Back to functional mode under both resets. The synchronizers sample
+    // the pins in test mode too, so they hold the reset when they take over.
+    fork
+      reset_clk_domain(0);
+      reset_cfg_domain(0);
+      begin
+        wait (!rst_n && !cfg_rst_n);
+        repeat (2) @(posedge cfg_clk);
+        test_mode = 1'b0;
+        reset_window = RESET_WINDOW;
+      end
+    join
+    check_after_clk_reset(1'b1);
+    enable_set(1'b1, case_iterations, case_snapshots);
+    run_loaded_case(0);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1715,8 +1792,9 @@ module beam_refine_tb;
     check(acks_seen == accesses_done,
           $sformatf("%0d acknowledges for %0d completed accesses", acks_seen, accesses_done));
     check(expected_results.size() == 0, "no result left outstanding");
-    $display("%0d register accesses, %0d presented again after cfg_rst_n, %0d results, %0d rst_n and %0d cfg_rst_n pulses, %0.0f ns",
-             accesses_done, reg_lost, results_seen, clk_resets, cfg_resets, $realtime);
+    check(write_acks > 0, "reg_rdata checked in the acknowledge cycle of writes");
+    $display("%0d register accesses, %0d writes, %0d presented again after cfg_rst_n, %0d results, %0d rst_n and %0d cfg_rst_n pulses, %0.0f ns",
+             accesses_done, write_acks, reg_lost, results_seen, clk_resets, cfg_resets, $realtime);
     finish_run();
   end
 
