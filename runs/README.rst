@@ -92,8 +92,36 @@ that the stage does not give. Each run has a record in this folder.
      - \-
      - \-
      - ``m1_mutants.rst``
+   * - G1
+     - global route (on C2)
+     - +0.5
+     - 0
+     - +15.0
+     - 0
+     - \-
+     - \-
+     - ``g1_global_route.rst``
+   * - P2
+     - detailed placement
+     - -13.2
+     - -298
+     - -14.3
+     - \-
+     - \-
+     - 17,990
+     - ``p2_placement.rst``
+   * - M2
+     - mutants
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``m1_mutants.rst``
 
 Area is cells and macros. P1 holds ideal clocks and placement parasitics, and
 its hold figure is before hold repair. C1 and C2 hold propagated clocks and
-placement parasitics. No run has been routed yet, so no overflow or DRC
-figure exists.
+placement parasitics. No run has been routed in detail yet, so no DRC figure exists. P2 is the
+placement of the current RTL; P1, C1, C2 and G1 are of the RTL before the
+lane's area rework.

@@ -39,3 +39,17 @@ by a better test and not by a design change:
      - ``reg_rdata`` in the acknowledge cycle of a write, which the interface left open
    * - 109 (control)
      - ``stage6_cov[1]`` of lane 2 stuck at 1
+
+M2 repeated the check after three tests were added to the bench: a check
+that ``reg_rdata`` is 0 in every write acknowledge (now stated in the
+interface), a test-mode section in which the reset pins bypass their
+synchronizers, and the case ``antiphase``, whose iteration drives large
+negative real parts through the lanes and runs the seed index over about
+twelve entries. M2 caught 27 of 30 in the general draw (26 needed) and 19 of
+20 in control logic. Mutants 11, 21 and 28 are now caught. Mutants 15, 26 and
+27 still survive. By reasoning about the bounds of the arithmetic, 27 needs a
+sum of squares of at least 2^48 and 26 a scaled element below -32768.5,
+neither of which a covariance matrix of this form seems to reach, and 15
+needs a rounding carry into the next seed index that the two Newton steps
+then largely remove; none of the three was proved unreachable. Control
+mutant 109 still survives.
