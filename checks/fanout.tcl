@@ -25,13 +25,14 @@ set patterns {
   g_lane[*].u_lane.lookup_phase*
   g_lane[*].u_lane.stage3_iter*
   g_lane[*].u_lane.stage3_cov*
-  g_lane[*].u_lane.stage3_shift*
+  g_lane[*].u_lane.stage3_amount*
+  g_lane[*].u_lane.stage3_reach*
   g_lane[*].u_lane.operand_*
   g_lane[*].u_lane.digits_*
   g_lane[*].u_lane.stage6_cov*
-  g_lane[*].u_lane.stage6_first*
+  g_lane[*].u_lane.stage6_add_word*
   g_lane[*].u_lane.stage6_accumulate*
-  g_lane[*].u_lane.stage6_clear*
+  g_lane[*].u_lane.stage6_add_acc*
   u_vector_file.bcast*
   u_vector_file.cov_*
   u_sequencer.g_lane_copy[*].copy_*

@@ -369,7 +369,7 @@ module mac_lane #(
   logic [31:0] stage2_bcast;
   logic [23:0] stage2_cov_a;
   logic [3:0]  stage2_select_cov;
-  logic [11:0] lookup_phase;
+  logic [83:0] lookup_phase;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -402,8 +402,8 @@ module mac_lane #(
     end
   end
 
-  // Phase copies, real half first
-  for (genvar c = 0; c < 2; c++) begin : g_lookup_phase
+  // Phase copies, one per slice of a weight table, real half first
+  for (genvar c = 0; c < 14; c++) begin : g_lookup_phase
     (* keep *) always_ff @(posedge clk) begin
       lookup_phase[6*c +: 6] <= weight_phase;
     end
@@ -417,8 +417,8 @@ module mac_lane #(
   logic [15:0] weight_imag;
 
   phase_weight u_weight (
-    .phase_real  (lookup_phase[5:0]),
-    .phase_imag  (lookup_phase[11:6]),
+    .phase_real  (lookup_phase[41:0]),
+    .phase_imag  (lookup_phase[83:42]),
     .weight_real (weight_real),
     .weight_imag (weight_imag)
   );

@@ -3,8 +3,8 @@
 // -----------------------------------------------------------------------------
 
 module phase_weight (
-  input  logic [5:0]  phase_real,
-  input  logic [5:0]  phase_imag,
+  input  logic [41:0] phase_real,
+  input  logic [41:0] phase_imag,
   output logic [15:0] weight_real,
   output logic [15:0] weight_imag
 );
@@ -45,8 +45,19 @@ module phase_weight (
     sine = state[5] ? 16'(-magnitude) : magnitude;
   endfunction
 
-  // Each half has its own copy of the phase to halve the fanout of each.
-  assign weight_imag = sine(phase_imag);
-  assign weight_real = sine(6'(phase_real + 6'd16));
+  // Each slice of a weight has its own copy of the phase, which keeps the
+  // fanout of every copy under 24 loads.
+  localparam int SLICES = 7;
+  localparam int BOUND[SLICES+1] = '{0, 2, 4, 6, 8, 10, 12, 16};
+
+  logic [SLICES-1:0][15:0] slice_real;
+  logic [SLICES-1:0][15:0] slice_imag;
+
+  for (genvar c = 0; c < SLICES; c++) begin : g_slice
+    assign slice_real[c] = sine(6'(phase_real[6*c +: 6] + 6'd16));
+    assign slice_imag[c] = sine(phase_imag[6*c +: 6]);
+    assign weight_real[BOUND[c+1]-1:BOUND[c]] = slice_real[c][BOUND[c+1]-1:BOUND[c]];
+    assign weight_imag[BOUND[c+1]-1:BOUND[c]] = slice_imag[c][BOUND[c+1]-1:BOUND[c]];
+  end
 
 endmodule
