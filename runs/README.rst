@@ -110,6 +110,15 @@ that the stage does not give. Each run has a record in this folder.
      - \-
      - 17,990
      - ``p2_placement.rst``
+   * - K1
+     - own checks, bad inputs
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``k1_own_checks.rst``
    * - M2
      - mutants
      - \-
