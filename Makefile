@@ -23,7 +23,7 @@ test: ci
 ci: model-check function check-iteration-latency check-xprop flow-ci early check-floorplan
 
 function:
-	$(SIGNOFF) run $(SIGNOFF_CFG) -j $(THREADS) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+	$(SIGNOFF) run $(SIGNOFF_CFG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
 
 flow-ci: place
 
