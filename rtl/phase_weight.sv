@@ -48,16 +48,19 @@ module phase_weight (
   // Each slice of a weight has its own copy of the phase, which keeps the
   // fanout of every copy under 24 loads.
   localparam int SLICES = 7;
-  localparam int BOUND[SLICES+1] = '{0, 2, 4, 6, 8, 10, 12, 16};
 
   logic [SLICES-1:0][15:0] slice_real;
   logic [SLICES-1:0][15:0] slice_imag;
 
+  // Two bits a slice, and the top four bits in the last one
   for (genvar c = 0; c < SLICES; c++) begin : g_slice
+    localparam int LOW  = 2 * c;
+    localparam int HIGH = (c == SLICES - 1) ? 15 : 2 * c + 1;
+
     assign slice_real[c] = sine(6'(phase_real[6*c +: 6] + 6'd16));
     assign slice_imag[c] = sine(phase_imag[6*c +: 6]);
-    assign weight_real[BOUND[c+1]-1:BOUND[c]] = slice_real[c][BOUND[c+1]-1:BOUND[c]];
-    assign weight_imag[BOUND[c+1]-1:BOUND[c]] = slice_imag[c][BOUND[c+1]-1:BOUND[c]];
+    assign weight_real[HIGH:LOW] = slice_real[c][HIGH:LOW];
+    assign weight_imag[HIGH:LOW] = slice_imag[c][HIGH:LOW];
   end
 
 endmodule
