@@ -110,6 +110,15 @@ that the stage does not give. Each run has a record in this folder.
      - \-
      - 17,990
      - ``p2_placement.rst``
+   * - P3
+     - detailed placement
+     - +2.9
+     - 0
+     - -14.4
+     - \-
+     - \-
+     - 18,094
+     - ``p2_placement.rst``
    * - K1
      - own checks, bad inputs
      - \-

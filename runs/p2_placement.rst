@@ -41,3 +41,10 @@ is worse than P1's although the design is smaller; the worst paths were not
 yet read for this run. The early sign-off run on P2 passed lock, placement,
 constrained (19 of 19), exceptions (3 of 3) and sdc (21 of 21), and the
 floorplan check passed 49 of 49 items.
+
+P3 repeated the same integration run after the lane's phase copies were split
+by output slice (commit that also made the slice bounds generate constants).
+It synthesized 100,229 cells and placed 102,004 instances (18,094 um2, 52.4%)
+on a 227.61 x 151.74 um core, with WNS +2.9 ps and TNS 0 at SS and hold
+-14.4 ps at FF before repair. The whole integration run took 26 min 32 s and
+passed.
