@@ -146,6 +146,36 @@ def check_m7(block, tech):
           f"{covered} of {len(tracks)} tracks ({100 * share:.1f}%) in {len(full)} full-height stripes")
 
 
+def check_m7_wires(block):
+    """Signal and clock wires on M7 that enter a reserved stripe."""
+    stripes = [obstruction.getBBox() for obstruction in block.getObstructions()
+               if obstruction.getBBox().getTechLayer().getName() == "M7"]
+    if not stripes:
+        check("M7 reservation after routing", False, "the routed block has no M7 stripes")
+        return
+    read_shapes = 0
+    shapes = 0
+    inside = []
+    for net in block.getNets():
+        if net.getSigType() in ("POWER", "GROUND") or net.getWire() is None:
+            continue
+        shape = odb.dbShape()
+        walk = odb.dbWireShapeItr()
+        walk.begin(net.getWire())
+        while walk.next(shape):
+            read_shapes += 1
+            if shape.isVia() or shape.getTechLayer().getName() != "M7":
+                continue
+            shapes += 1
+            box = shape.getBox()
+            if any(box.xMax() > stripe.xMin() and box.xMin() < stripe.xMax()
+                   and box.yMax() > stripe.yMin() and box.yMin() < stripe.yMax() for stripe in stripes):
+                inside.append(net.getName())
+    check("M7 reservation after routing", read_shapes > 0 and not inside,
+          f"{read_shapes} wire shapes, {shapes} on M7, {len(inside)} inside the stripes"
+          + (": " + ", ".join(sorted(set(inside))[:8]) if inside else ""))
+
+
 def scan_loads(net):
     """SI pins and scan outputs that the net reaches through buffers and inverters."""
     found, outputs, pending, seen = [], [], [net], set()
@@ -212,6 +242,7 @@ def main():
     parser.add_argument("--placed", required=True)
     parser.add_argument("--summary", required=True)
     parser.add_argument("--config", required=True)
+    parser.add_argument("--routed", help="routed database, for the M7 reservation after routing")
     args = parser.parse_args()
 
     try:
@@ -237,6 +268,10 @@ def main():
     check_m7(placed, db.getTech())
     check_chains(placed)
     check_settings(args.config)
+    if args.routed:
+        routed_db, routed = read(args.routed)
+        check_m7(routed, routed_db.getTech())
+        check_m7_wires(routed)
 
     for line in passes:
         print(f"pass  {line}")

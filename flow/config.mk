@@ -92,9 +92,24 @@ export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/place_repair.tcl
 # Clock tree and repair
 # -----------------------------------------------------------------------------
 
+# One strong buffer drives every level, and gated branches are balanced by
+# level with the free ones.
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
+                                -balance_levels -buf_list BUFx12_ASAP7_75t_L
+
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(FLOW_DIR)/cts_macro_clocks.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_repair.tcl
 export HOLD_SLACK_MARGIN      = 15
 export SETUP_SLACK_MARGIN     = 0
 export TNS_END_PERCENT        = 100
+
+# -----------------------------------------------------------------------------
+# Routing and finish
+# -----------------------------------------------------------------------------
+
+# The register files ship an empty layout, like the RAMs.
+export GDS_ALLOW_EMPTY        = fake.*
+
+# The final report's drop analysis needs a resistance on the M8 and M9 straps.
+export PRE_FINAL_REPORT_TCL   = $(FLOW_DIR)/final_report_pre.tcl

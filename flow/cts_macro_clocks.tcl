@@ -1,6 +1,13 @@
 # -----------------------------------------------------------------------------
-# cts_macro_clocks.tcl: take the SRAM clock pins off the tree
+# cts_macro_clocks.tcl: clock wire model and SRAM clock pins
 # -----------------------------------------------------------------------------
+
+# Clock wire model
+# The platform estimates clock wires at 51 ohm/um, while the tree's trunks run
+# on M5 at about 19. The tree builder sizes its buffer spacing from this.
+set_wire_rc -clock -layer M5
+
+# SRAM clock pins
 
 # The tree builder balances SRAMs on a macro tree of their own, which clocks
 # them well before the flops around them. Their clock pins are taken off here

@@ -17,7 +17,7 @@ FLOW_RESULTS   = $(FLOW_WORK)/results/asap7/beam_refine/base
 ORFS           = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
                  WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
-.PHONY: synth floorplan place cts route final check-floorplan flow-clean
+.PHONY: synth floorplan place cts route final check-floorplan check-routed flow-clean
 
 # Stages whose input files changed in content are removed first; the rest are
 # kept whatever their dates.
@@ -52,3 +52,9 @@ check-floorplan: place
 
 flow-clean:
 	rm -rf $(FLOW_WORK)
+
+# The same targets on the routed block, with the M7 stripes free of wires
+check-routed:
+	$(OPENROAD) -python -exit flow/check_floorplan.py --floorplan $(FLOW_RESULTS)/2_floorplan.odb \
+	  --placed $(FLOW_RESULTS)/3_place.odb --summary $(FLOW_WORK)/floorplan/floorplan.json --config $(FLOW_CONFIG) \
+	  --routed $(FLOW_RESULTS)/6_final.odb

@@ -4,22 +4,45 @@
 import glob
 import hashlib
 import os
+import re
 import sys
 import time
 
-# Inputs of each stage, and the result prefixes that the stage and the later
-# ones write
+CONFIG = "flow/config.mk"
+
+# Inputs of each stage (files, and the titled sections of the settings that
+# the stage reads), and the result prefix that the stage writes first
 STAGES = [
-    ("synth",     ["rtl/*.sv", "flow/config.mk", "flow/synth_keep.tcl",
-                   "constraints/*.sdc", "flow/beam_refine_flow.sdc"],          "1_"),
-    ("floorplan", ["flow/floorplan.py", "flow/scan_replace.tcl"],               "2_"),
-    ("place",     ["flow/global_place_post.tcl", "flow/scan_stitch.tcl",
-                   "flow/place_repair.tcl"],                                    "3_"),
-    ("cts",       ["flow/cts_macro_clocks.tcl", "flow/cts_repair.tcl"],         "4_"),
+    ("synth",     ["rtl/*.sv", "flow/synth_keep.tcl", "constraints/*.sdc", "flow/beam_refine_flow.sdc"],
+                  ["", "Libraries and corners", "Synthesis"],                      "1_"),
+    ("floorplan", ["flow/floorplan.py", "flow/scan_replace.tcl"],
+                  ["Floorplan"],                                                   "2_"),
+    ("place",     ["flow/global_place_post.tcl", "flow/scan_stitch.tcl", "flow/place_repair.tcl"],
+                  ["Placement"],                                                   "3_"),
+    ("cts",       ["flow/cts_macro_clocks.tcl", "flow/cts_repair.tcl"],
+                  ["Clock tree and repair"],                                       "4_"),
+    ("route",     ["flow/final_report_pre.tcl"],
+                  ["Routing and finish"],                                          "5_"),
 ]
 LATER_PREFIXES = ["1_", "2_", "3_", "4_", "5_", "6_"]
 
-def digest(patterns):
+
+def config_sections():
+    """Text of each ruled section of the settings, by title; '' is the head."""
+    sections = {"": []}
+    title = ""
+    lines = open(CONFIG).read().splitlines()
+    for index, line in enumerate(lines):
+        ruled = line.startswith("# ---")
+        # The file's banner opens the head
+        if ruled and index > 0 and index + 2 < len(lines) and lines[index + 2].startswith("# ---"):
+            title = lines[index + 1].lstrip("# ").strip()
+            sections.setdefault(title, [])
+        sections[title].append(line)
+    return sections
+
+
+def digest(patterns, titles, sections):
     hasher = hashlib.sha256()
     files = sorted({path for pattern in patterns for path in glob.glob(pattern)})
     if not files:
@@ -27,19 +50,26 @@ def digest(patterns):
     for path in files:
         hasher.update(path.encode())
         hasher.update(open(path, "rb").read())
+    for title in titles:
+        if title not in sections:
+            sys.exit(f"stage_guard: {CONFIG} has no section '{title}'")
+        hasher.update(title.encode())
+        hasher.update("\n".join(sections[title]).encode())
     return hasher.hexdigest()
 
-def main(work):
+
+def main(work, stamp_only):
     results = os.path.join(work, "results", "asap7", "beam_refine", "base")
     stamps = os.path.join(work, "stamps")
     os.makedirs(stamps, exist_ok=True)
+    sections = config_sections()
     stale = False
-    for name, patterns, prefix in STAGES:
+    for name, patterns, titles, prefix in STAGES:
         stamp = os.path.join(stamps, name + ".sha256")
-        current = digest(patterns)
+        current = digest(patterns, titles, sections)
         previous = open(stamp).read().strip() if os.path.exists(stamp) else None
         stale = stale or current != previous
-        if stale:
+        if stale and not stamp_only:
             # Remove this stage's results and everything after it
             later = LATER_PREFIXES[LATER_PREFIXES.index(prefix):]
             for path in glob.glob(os.path.join(results, "*")):
@@ -54,5 +84,8 @@ def main(work):
     for index, path in enumerate(sorted(glob.glob(os.path.join(results, "*")))):
         os.utime(path, (now + index * 0.001, now + index * 0.001))
 
+
 if __name__ == "__main__":
-    main(sys.argv[1])
+    # --stamp-only records the current inputs without removing results, for a
+    # build that was made from exactly these inputs
+    main(sys.argv[1], "--stamp-only" in sys.argv[2:])

@@ -5,9 +5,14 @@
 include = "signoff/beam_refine.limits.toml"
 design  = "design.json"
 
+# A stage's database can be judged before the final one exists
+# (signoff run ... -D stage=3_place).
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/flow/results/asap7/beam_refine/base/1_2_yosys.v"
-odb   = "build/flow/results/asap7/beam_refine/base/6_final.odb"
+odb   = "build/flow/results/asap7/beam_refine/base/$stage.odb"
 gds   = "build/flow/results/asap7/beam_refine/base/6_final.gds"
 
 # -----------------------------------------------------------------------------
@@ -55,3 +60,27 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the flow swaps every flop for a scan flop after the floorplan and stitches eight chains after global placement"
+
+# -----------------------------------------------------------------------------
+# Clock-domain crossings
+# -----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "cfg_rst_n"]
+modes  = ["func"]
+reason = "each reset pin enters its own domain through a two-stage synchronizer, and no register has an asynchronous reset"
+
+# In shift, test_mode passes the reset pins around their synchronizers. The
+# crossing search does not cover that mode, so it has no entry here.
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reg_port.u_bridge.request_level", "u_reg_port.u_bridge.ack_level"]
+reason = "the register bridge's four-phase request and acknowledge levels, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_port.u_bridge.hold_write", "u_reg_port.u_bridge.hold_addr",
+          "u_reg_port.u_bridge.hold_wdata", "u_reg_port.u_bridge.transfer_rdata"]
+reason = "request fields are held from the request level's rise until the acknowledge, and read data from its capture until the next request; each side copies them on its synchronized level"
