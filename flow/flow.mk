@@ -17,7 +17,7 @@ FLOW_RESULTS   = $(FLOW_WORK)/results/asap7/beam_refine/base
 ORFS           = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
                  WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
-.PHONY: synth floorplan place cts route final check-floorplan check-routed flow-clean
+.PHONY: synth floorplan place cts route final views check-floorplan check-routed flow-clean
 
 # Stages whose input files changed in content are removed first; the rest are
 # kept whatever their dates.
@@ -45,6 +45,22 @@ route: cts
 
 final: route
 	$(ORFS) finish
+
+# Hand-off views. Each corner's Liberty is written in a session of its own,
+# because with both corners loaded the fast view gets slow output delays.
+VIEWS = $(FLOW_WORK)/views
+
+views: final
+	mkdir -p $(VIEWS)
+	for corner in slow fast; do \
+	  $(ORFS) do-generate_abstract CORNERS=$$corner || exit 1; \
+	  cp $(FLOW_RESULTS)/beam_refine_$$corner.lib $(VIEWS)/ || exit 1; \
+	done
+	cp $(FLOW_RESULTS)/beam_refine.lef $(VIEWS)/
+	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS)/beam_refine.gds
+	cp $(FLOW_RESULTS)/6_final.v $(VIEWS)/beam_refine.v
+	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS)/beam_refine.spef
+	cp constraints/beam_refine_func.sdc constraints/beam_refine_shift.sdc $(VIEWS)/
 
 check-floorplan: place
 	$(OPENROAD) -python -exit flow/check_floorplan.py --floorplan $(FLOW_RESULTS)/2_floorplan.odb \

@@ -79,9 +79,14 @@ def main(work, stamp_only):
         open(stamp, "w").write(current + "\n")
 
     # Unchanged results are made newer than their inputs, in stage order, so
-    # that a checkout's dates redo nothing
+    # that a checkout's dates redo nothing. Files without a stage prefix (the
+    # clock period that synthesis reads, for one) come first.
+    def stage_order(path):
+        name = os.path.basename(path)
+        return (any(name.startswith(prefix) for prefix in LATER_PREFIXES), name)
+
     now = time.time()
-    for index, path in enumerate(sorted(glob.glob(os.path.join(results, "*")))):
+    for index, path in enumerate(sorted(glob.glob(os.path.join(results, "*")), key=stage_order)):
         os.utime(path, (now + index * 0.001, now + index * 0.001))
 
 
