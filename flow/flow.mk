@@ -28,8 +28,10 @@ synth:
 # The outline is sized twice: first from the synthesized netlist, then from
 # the netlist on the floorplan, after dead logic, tie and buffer repair and
 # scan replacement. A changed outline rewrites pins.tcl, so ORFS redoes 2_1.
+# The first pass writes only the outline and pins: its macro places, from the
+# other netlist, would undo the second pass's and redo 2_2 on every call.
 floorplan: synth
-	$(OPENROAD) -python -exit flow/floorplan.py --synth $(FLOW_RESULTS)/1_synth.odb --out $(FLOW_WORK)/floorplan
+	$(OPENROAD) -python -exit flow/floorplan.py --synth $(FLOW_RESULTS)/1_synth.odb --out $(FLOW_WORK)/floorplan --outline-only
 	$(ORFS) 2_1_floorplan
 	$(OPENROAD) -python -exit flow/floorplan.py --synth $(FLOW_RESULTS)/2_1_floorplan.odb --out $(FLOW_WORK)/floorplan
 	$(ORFS) floorplan
