@@ -8,12 +8,13 @@ design  = "design.json"
 # A stage's database can be judged before the final one exists
 # (signoff run ... -D stage=3_place).
 [vars]
-stage = "6_final"
+results = "build/flow/results/asap7/beam_refine/base"
+stage   = "6_final"
 
 [files]
-synth = "build/flow/results/asap7/beam_refine/base/1_2_yosys.v"
-odb   = "build/flow/results/asap7/beam_refine/base/$stage.odb"
-gds   = "build/flow/results/asap7/beam_refine/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb   = "$results/$stage.odb"
+gds   = "$results/$stage.gds"
 
 # -----------------------------------------------------------------------------
 # Modes
