@@ -73,3 +73,20 @@ set_input_delay  {*}$cfg_edge -min 0    $cfg_inputs
 set cfg_outputs [get_ports {reg_ack reg_rdata[*] scan_out[0]}]
 set_output_delay {*}$cfg_edge -max 2000 $cfg_outputs
 set_output_delay {*}$cfg_edge -min 0    $cfg_outputs
+
+# -----------------------------------------------------------------------------
+# Crossings and resets
+# -----------------------------------------------------------------------------
+
+# Chain 0 holds every cfg_clk register and chains 1 to 7 only clk registers,
+# so no shift path runs between the clocks. The paths between them end on
+# data pins, which shift does not select, so their hold checks are dropped
+# and a bound of one shift period is kept.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
+set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
+
+# The tester holds both reset pins through shift, and they reach only data
+# pins, so they keep no hold check.
+set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]

@@ -159,18 +159,22 @@ def check_m7_wires(block):
     for net in block.getNets():
         if net.getSigType() in ("POWER", "GROUND") or net.getWire() is None:
             continue
-        shape = odb.dbShape()
-        walk = odb.dbWireShapeItr()
+        walk = odb.dbWirePathItr()
         walk.begin(net.getWire())
-        while walk.next(shape):
-            read_shapes += 1
-            if shape.isVia() or shape.getTechLayer().getName() != "M7":
-                continue
-            shapes += 1
-            box = shape.getBox()
-            if any(box.xMax() > stripe.xMin() and box.xMin() < stripe.xMax()
-                   and box.yMax() > stripe.yMin() and box.yMin() < stripe.yMax() for stripe in stripes):
-                inside.append(net.getName())
+        path = odb.dbWirePath()
+        path_shape = odb.dbWirePathShape()
+        while walk.getNextPath(path):
+            while walk.getNextShape(path_shape):
+                read_shapes += 1
+                shape = path_shape.shape
+                layer = None if shape.isVia() else shape.getTechLayer()
+                if layer is None or layer.getName() != "M7":
+                    continue
+                shapes += 1
+                box = shape.getBox()
+                if any(box.xMax() > stripe.xMin() and box.xMin() < stripe.xMax()
+                       and box.yMax() > stripe.yMin() and box.yMin() < stripe.yMax() for stripe in stripes):
+                    inside.append(net.getName())
     check("M7 reservation after routing", read_shapes > 0 and not inside,
           f"{read_shapes} wire shapes, {shapes} on M7, {len(inside)} inside the stripes"
           + (": " + ", ".join(sorted(set(inside))[:8]) if inside else ""))

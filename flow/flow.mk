@@ -17,7 +17,7 @@ FLOW_RESULTS   = $(FLOW_WORK)/results/asap7/beam_refine/base
 ORFS           = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
                  WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
-.PHONY: synth floorplan place cts route final views check-floorplan check-routed flow-clean
+.PHONY: synth floorplan place cts route final eco views check-floorplan check-routed flow-clean
 
 # Stages whose input files changed in content are removed first; the rest are
 # kept whatever their dates.
@@ -30,10 +30,15 @@ synth:
 # scan replacement. A changed outline rewrites pins.tcl, so ORFS redoes 2_1.
 # The first pass writes only the outline and pins: its macro places, from the
 # other netlist, would undo the second pass's and redo 2_2 on every call.
+# The outline is frozen with the RTL at 562 rows of 4,215 sites. An empty
+# FLOORPLAN_ROWS sizes it from the netlist again.
+FLOORPLAN_ROWS ?= 562
+FLOORPLAN_ARGS  = $(if $(FLOORPLAN_ROWS),--rows $(FLOORPLAN_ROWS))
+
 floorplan: synth
-	$(OPENROAD) -python -exit flow/floorplan.py --synth $(FLOW_RESULTS)/1_synth.odb --out $(FLOW_WORK)/floorplan --outline-only
+	$(OPENROAD) -python -exit flow/floorplan.py --synth $(FLOW_RESULTS)/1_synth.odb --out $(FLOW_WORK)/floorplan --outline-only $(FLOORPLAN_ARGS)
 	$(ORFS) 2_1_floorplan
-	$(OPENROAD) -python -exit flow/floorplan.py --synth $(FLOW_RESULTS)/2_1_floorplan.odb --out $(FLOW_WORK)/floorplan
+	$(OPENROAD) -python -exit flow/floorplan.py --synth $(FLOW_RESULTS)/2_1_floorplan.odb --out $(FLOW_WORK)/floorplan $(FLOORPLAN_ARGS)
 	$(ORFS) floorplan
 
 place: floorplan
@@ -63,6 +68,23 @@ views: final
 	cp $(FLOW_RESULTS)/6_final.v $(VIEWS)/beam_refine.v
 	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS)/beam_refine.spef
 	cp constraints/beam_refine_func.sdc constraints/beam_refine_shift.sdc $(VIEWS)/
+
+# ECO on the routed block: slew and scan-port hold repair, an incremental
+# route, and the flow's final report and GDS as the variant "eco"
+ECO_RESULTS    = $(FLOW_WORK)/results/asap7/beam_refine/eco
+ECO_LOGS       = $(FLOW_WORK)/logs/asap7/beam_refine/eco
+ECO_REPORTS    = $(FLOW_WORK)/reports/asap7/beam_refine/eco
+ECO_FILL_CELLS = $(foreach flavour,L SL,$(addsuffix _ASAP7_75t_$(flavour),FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10))
+
+eco: final
+	mkdir -p $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS)
+	ECO_IN=$(FLOW_RESULTS)/6_final.odb ECO_OUT=$(ECO_RESULTS)/6_1_fill.odb \
+	  ECO_SDC=$(abspath constraints/beam_refine_shift.sdc) ECO_DONT_USE="$(FLOW_DONT_USE)" \
+	  ECO_FILL_CELLS="$(ECO_FILL_CELLS)" ECO_THREADS=$(NUM_CORES) ECO_REPORT_DIR=$(ECO_REPORTS) FLOW_HOME=$(FLOW_HOME) \
+	  $(OPENROAD) -no_init -exit flow/eco.tcl > $(ECO_LOGS)/6_0_eco.log 2>&1 \
+	  || (tail -30 $(ECO_LOGS)/6_0_eco.log; exit 1)
+	cp $(FLOW_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
 check-floorplan: place
 	$(OPENROAD) -python -exit flow/check_floorplan.py --floorplan $(FLOW_RESULTS)/2_floorplan.odb \

@@ -25,6 +25,7 @@ STAGES = [
                   ["Routing and finish"],                                          "5_"),
 ]
 LATER_PREFIXES = ["1_", "2_", "3_", "4_", "5_", "6_"]
+FINISH_ORDER = {"6_report.log": "6_1_~", "6_1_merged.gds": "6_~1", "6_final.gds": "6_~2"}
 
 
 def config_sections():
@@ -83,10 +84,17 @@ def main(work, stamp_only):
     # clock period that synthesis reads, for one) come first.
     def stage_order(path):
         name = os.path.basename(path)
+        # The final report's log falls between its inputs (6_1_fill.*) and
+        # its outputs (6_final.*), and the GDS comes last.
+        name = FINISH_ORDER.get(name, name)
         return (any(name.startswith(prefix) for prefix in LATER_PREFIXES), name)
 
+    # The final report's target is its log, so the logs are dated with the
+    # results.
+    logs = os.path.join(work, "logs", "asap7", "beam_refine", "base")
+    dated = glob.glob(os.path.join(results, "*")) + glob.glob(os.path.join(logs, "*.log"))
     now = time.time()
-    for index, path in enumerate(sorted(glob.glob(os.path.join(results, "*")), key=stage_order)):
+    for index, path in enumerate(sorted(dated, key=stage_order)):
         os.utime(path, (now + index * 0.001, now + index * 0.001))
 
 
