@@ -30,9 +30,9 @@ synth:
 # scan replacement. A changed outline rewrites pins.tcl, so ORFS redoes 2_1.
 # The first pass writes only the outline and pins: its macro places, from the
 # other netlist, would undo the second pass's and redo 2_2 on every call.
-# The outline is frozen with the RTL at 562 rows of 4,215 sites. An empty
+# The outline is frozen with the RTL at 568 rows of 4,260 sites. An empty
 # FLOORPLAN_ROWS sizes it from the netlist again.
-FLOORPLAN_ROWS ?= 562
+FLOORPLAN_ROWS ?= 568
 FLOORPLAN_ARGS  = $(if $(FLOORPLAN_ROWS),--rows $(FLOORPLAN_ROWS))
 
 floorplan: synth

@@ -83,9 +83,9 @@ module mac_lane #(
   // Each product has two copies of its digits, one for the low nine bits of
   // every row and one for the high eight, to halve the digit fanout.
   function automatic logic [593:0] partial_products(
-    input logic [15:0] first_a,
+    input logic [31:0] first_a,
     input logic [47:0] first_digits,
-    input logic [15:0] second_a,
+    input logic [31:0] second_a,
     input logic [47:0] second_digits
   );
     logic [15:0] multiplicand;
@@ -98,9 +98,14 @@ module mac_lane #(
     logic [32:0] row;
     partial_products = '0;
     for (int p = 0; p < 2; p++) begin
-      multiplicand = (p == 0) ? first_a : second_a;
       digits = (p == 0) ? first_digits : second_digits;
       for (int k = 0; k < 8; k++) begin
+        // Rows 0 to 3 take the low copy, rows 4 to 7 the high copy.
+        if (p == 0) begin
+          multiplicand = (k < 4) ? first_a[15:0] : first_a[31:16];
+        end else begin
+          multiplicand = (k < 4) ? second_a[15:0] : second_a[31:16];
+        end
         low_digit = digits[3*k +: 3];
         high_digit = digits[24 + 3*k +: 3];
         low_selected = low_digit[0] ? {multiplicand[15], multiplicand}
@@ -181,12 +186,12 @@ module mac_lane #(
 
   // Covariance narrowing: shift right by t - 14, round half even, saturate
   // The window comes from a logarithmic shifter on the binary amount t. Each
-  // amount bit has three copies, one per third of a level, which keeps each
+  // amount bit has six copies, one per sixth of a level, which keeps each
   // under 24 loads. The overflow and sticky masks come
   // from the thermometer code of t (bit k set when t >= k).
   function automatic logic [15:0] narrow(
     input logic [31:0] word,
-    input logic [14:0] amount,
+    input logic [29:0] amount,
     input logic [29:0] reach
   );
     logic [46:0] window;
@@ -199,7 +204,7 @@ module mac_lane #(
     window = {word, 15'd0};
     for (int level = 4; level >= 0; level--) begin
       for (int i = 0; i < 16 + (1 << level); i++) begin
-        if (amount[5 * ((3*i) / (16 + (1 << level))) + level]) begin
+        if (amount[5 * ((6*i) / (16 + (1 << level))) + level]) begin
           window[i] = window[i + (1 << level)];
         end
       end
@@ -369,7 +374,7 @@ module mac_lane #(
   logic [31:0] stage2_bcast;
   logic [23:0] stage2_cov_a;
   logic [3:0]  stage2_select_cov;
-  logic [83:0] lookup_phase;
+  logic [191:0] lookup_phase;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -402,8 +407,8 @@ module mac_lane #(
     end
   end
 
-  // Phase copies, one per slice of a weight table, real half first
-  for (genvar c = 0; c < 14; c++) begin : g_lookup_phase
+  // Phase copies, one per bit of a weight, real half first
+  for (genvar c = 0; c < 32; c++) begin : g_lookup_phase
     (* keep *) always_ff @(posedge clk) begin
       lookup_phase[6*c +: 6] <= weight_phase;
     end
@@ -417,8 +422,8 @@ module mac_lane #(
   logic [15:0] weight_imag;
 
   phase_weight u_weight (
-    .phase_real  (lookup_phase[41:0]),
-    .phase_imag  (lookup_phase[83:42]),
+    .phase_real  (lookup_phase[95:0]),
+    .phase_imag  (lookup_phase[191:96]),
     .weight_real (weight_real),
     .weight_imag (weight_imag)
   );
@@ -434,8 +439,8 @@ module mac_lane #(
   logic [15:0]     early_imag;
   logic [63:0]     read_word;
   logic [1:0]      stage3_cov;
-  logic [7:0]      stage3_iter;
-  logic [29:0]     stage3_amount;
+  logic [15:0]     stage3_iter;
+  logic [59:0]     stage3_amount;
   logic [29:0]     stage3_reach;
 
   always_ff @(posedge clk) begin
@@ -456,14 +461,14 @@ module mac_lane #(
     end
   end
 
-  for (genvar c = 0; c < 8; c++) begin : g_stage3_iter
+  for (genvar c = 0; c < 16; c++) begin : g_stage3_iter
     (* keep *) always_ff @(posedge clk) begin
       stage3_iter[c] <= stage2_iter;
     end
   end
 
-  // Amount copies, three for the real part, then three for the imaginary
-  for (genvar c = 0; c < 6; c++) begin : g_stage3_amount
+  // Amount copies, six for the real part, then six for the imaginary
+  for (genvar c = 0; c < 12; c++) begin : g_stage3_amount
     (* keep *) always_ff @(posedge clk) begin
       stage3_amount[5*c +: 5] <= stage2_amount;
     end
@@ -514,19 +519,19 @@ module mac_lane #(
   logic [15:0] narrowed_real;
   logic [15:0] narrowed_imag;
 
-  assign narrowed_real = narrow(read_word[31:0], stage3_amount[14:0], stage3_reach);
-  assign narrowed_imag = narrow(read_word[63:32], stage3_amount[29:15], stage3_reach);
+  assign narrowed_real = narrow(read_word[31:0], stage3_amount[29:0], stage3_reach);
+  assign narrowed_imag = narrow(read_word[63:32], stage3_amount[59:30], stage3_reach);
 
-  // The low copy of each operand feeds the real tree, the high copy the
-  // imaginary tree.
+  // Operand copies 0 and 1 feed the real tree, 2 and 3 the imaginary tree,
+  // each for half of the tree's rows.
   logic        stage4_cov;
   logic        stage4_accumulate;
   logic        stage4_first;
   logic        stage4_clear;
   logic        stage4_last;
   logic        stage4_diag;
-  logic [31:0] operand_real;
-  logic [31:0] operand_imag;
+  logic [63:0] operand_real;
+  logic [63:0] operand_imag;
   logic [95:0] digits_real;
   logic [95:0] digits_imag;
 
@@ -547,7 +552,7 @@ module mac_lane #(
     stage4_diag <= stage3_diag;
   end
 
-  for (genvar c = 0; c < 2; c++) begin : g_operand
+  for (genvar c = 0; c < 4; c++) begin : g_operand
     (* keep *) always_ff @(posedge clk) begin
       operand_real[16*c +: 8] <= stage3_iter[4*c] ? narrowed_real[7:0] : early_real[7:0];
       operand_real[16*c + 8 +: 8] <= stage3_iter[4*c + 1] ? narrowed_real[15:8] : early_real[15:8];
@@ -596,8 +601,8 @@ module mac_lane #(
     stage5_last <= stage4_last;
     stage5_diag <= stage4_diag;
     stage5_addr <= bank_raddr;
-    mul1_real_rows <= reduce_rows(partial_products(operand_real[15:0], digits_real[47:0], operand_imag[15:0], digits_imag[47:0]));
-    mul1_imag_rows <= reduce_rows(partial_products(operand_imag[31:16], digits_real[95:48], operand_real[31:16], digits_imag[95:48]));
+    mul1_real_rows <= reduce_rows(partial_products(operand_real[31:0], digits_real[47:0], operand_imag[31:0], digits_imag[47:0]));
+    mul1_imag_rows <= reduce_rows(partial_products(operand_imag[63:32], digits_real[95:48], operand_real[63:32], digits_imag[95:48]));
   end
 
   // ---------------------------------------------------------------------------
@@ -612,7 +617,7 @@ module mac_lane #(
   logic [7:0]  stage6_cov;
   logic [7:0]  stage6_add_word;
   logic [9:0]  stage6_accumulate;
-  logic [9:0]  stage6_add_acc;
+  logic [19:0] stage6_add_acc;
 
   for (genvar c = 0; c < 8; c++) begin : g_stage6_cov
     (* keep *) always_ff @(posedge clk) begin
@@ -637,6 +642,10 @@ module mac_lane #(
       end
     end
 
+  end
+
+  // Accumulator feedback enables, one per half byte
+  for (genvar c = 0; c < 20; c++) begin : g_stage6_add_acc
     (* keep *) always_ff @(posedge clk) begin
       stage6_add_acc[c] <= stage5_accumulate & ~stage5_clear;
     end
@@ -663,7 +672,8 @@ module mac_lane #(
 
   always_comb begin
     for (int c = 0; c < 10; c++) begin
-      addend[8*c +: 8] = acc1_value[8*c +: 8] & {8{stage6_add_acc[c]}};
+      addend[8*c +: 4] = acc1_value[8*c +: 4] & {4{stage6_add_acc[2*c]}};
+      addend[8*c + 4 +: 4] = acc1_value[8*c + 4 +: 4] & {4{stage6_add_acc[2*c + 1]}};
     end
     for (int c = 0; c < 4; c++) begin
       addend[8*c +: 8] = addend[8*c +: 8] | (read_word[8*c +: 8] & {8{stage6_add_word[c]}});

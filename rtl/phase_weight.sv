@@ -3,8 +3,8 @@
 // -----------------------------------------------------------------------------
 
 module phase_weight (
-  input  logic [41:0] phase_real,
-  input  logic [41:0] phase_imag,
+  input  logic [95:0] phase_real,
+  input  logic [95:0] phase_imag,
   output logic [15:0] weight_real,
   output logic [15:0] weight_imag
 );
@@ -45,22 +45,18 @@ module phase_weight (
     sine = state[5] ? 16'(-magnitude) : magnitude;
   endfunction
 
-  // Each slice of a weight has its own copy of the phase, which keeps the
+  // Each bit of a weight has its own copy of the phase, which keeps the
   // fanout of every copy under 24 loads.
-  localparam int SLICES = 7;
+  localparam int SLICES = 16;
 
   logic [SLICES-1:0][15:0] slice_real;
   logic [SLICES-1:0][15:0] slice_imag;
 
-  // Two bits a slice, and the top four bits in the last one
   for (genvar c = 0; c < SLICES; c++) begin : g_slice
-    localparam int LOW  = 2 * c;
-    localparam int HIGH = (c == SLICES - 1) ? 15 : 2 * c + 1;
-
     assign slice_real[c] = sine(6'(phase_real[6*c +: 6] + 6'd16));
     assign slice_imag[c] = sine(phase_imag[6*c +: 6]);
-    assign weight_real[HIGH:LOW] = slice_real[c][HIGH:LOW];
-    assign weight_imag[HIGH:LOW] = slice_imag[c][HIGH:LOW];
+    assign weight_real[c] = slice_real[c][c];
+    assign weight_imag[c] = slice_imag[c][c];
   end
 
 endmodule
