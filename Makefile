@@ -54,7 +54,7 @@ docs:
 # Sign-off
 # -----------------------------------------------------------------------------
 
-signoff: final
+signoff: eco
 	$(SIGNOFF) run $(SIGNOFF_CFG) -j $(THREADS)
 
 # -----------------------------------------------------------------------------
@@ -62,7 +62,7 @@ signoff: final
 # -----------------------------------------------------------------------------
 
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
-PICTURE_DB     ?= $(firstword $(wildcard $(FLOW_RESULTS)/6_final.odb) $(FLOW_RESULTS)/3_place.odb)
+PICTURE_DB     ?= $(firstword $(wildcard $(ECO_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.odb) $(FLOW_RESULTS)/3_place.odb)
 PICTURE_LEFS    = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/, \
                   asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef \
                   fakeregfile_128x64.lef fakeram_256x128.lef)

@@ -57,16 +57,16 @@ final: route
 # because with both corners loaded the fast view gets slow output delays.
 VIEWS = $(FLOW_WORK)/views
 
-views: final
+views: eco
 	mkdir -p $(VIEWS)
 	for corner in slow fast; do \
-	  $(ORFS) do-generate_abstract CORNERS=$$corner || exit 1; \
-	  cp $(FLOW_RESULTS)/beam_refine_$$corner.lib $(VIEWS)/ || exit 1; \
+	  $(ORFS) FLOW_VARIANT=eco do-generate_abstract CORNERS=$$corner || exit 1; \
+	  cp $(ECO_RESULTS)/beam_refine_$$corner.lib $(VIEWS)/ || exit 1; \
 	done
-	cp $(FLOW_RESULTS)/beam_refine.lef $(VIEWS)/
-	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS)/beam_refine.gds
-	cp $(FLOW_RESULTS)/6_final.v $(VIEWS)/beam_refine.v
-	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS)/beam_refine.spef
+	cp $(ECO_RESULTS)/beam_refine.lef $(VIEWS)/
+	cp $(ECO_RESULTS)/6_final.gds $(VIEWS)/beam_refine.gds
+	cp $(ECO_RESULTS)/6_final.v $(VIEWS)/beam_refine.v
+	cp $(ECO_RESULTS)/6_final.spef $(VIEWS)/beam_refine.spef
 	cp constraints/beam_refine_func.sdc constraints/beam_refine_shift.sdc $(VIEWS)/
 
 # ECO on the routed block: slew and scan-port hold repair, an incremental
@@ -93,8 +93,9 @@ check-floorplan: place
 flow-clean:
 	rm -rf $(FLOW_WORK)
 
-# The same targets on the routed block, with the M7 stripes free of wires
+# The same targets on the routed block (the ECO's when there is one), with
+# the M7 stripes free of wires
 check-routed:
 	$(OPENROAD) -python -exit flow/check_floorplan.py --floorplan $(FLOW_RESULTS)/2_floorplan.odb \
 	  --placed $(FLOW_RESULTS)/3_place.odb --summary $(FLOW_WORK)/floorplan/floorplan.json --config $(FLOW_CONFIG) \
-	  --routed $(FLOW_RESULTS)/6_final.odb
+	  --routed $(firstword $(wildcard $(ECO_RESULTS)/6_final.odb) $(FLOW_RESULTS)/6_final.odb)

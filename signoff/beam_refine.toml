@@ -5,14 +5,15 @@
 include = "signoff/beam_refine.limits.toml"
 design  = "design.json"
 
-# A stage's database can be judged before the final one exists
-# (signoff run ... -D stage=3_place).
+# The final layout is the ECO stage's. A stage's database of the flow can be
+# judged before it exists (signoff run ... -D results=$base -D stage=3_place).
 [vars]
-results = "build/flow/results/asap7/beam_refine/base"
+base    = "build/flow/results/asap7/beam_refine/base"
+results = "build/flow/results/asap7/beam_refine/eco"
 stage   = "6_final"
 
 [files]
-synth = "$results/1_2_yosys.v"
+synth = "$base/1_2_yosys.v"
 odb   = "$results/$stage.odb"
 gds   = "$results/$stage.gds"
 
