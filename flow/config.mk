@@ -108,6 +108,8 @@ export TNS_END_PERCENT        = 100
 # Routing and finish
 # -----------------------------------------------------------------------------
 
+export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/global_route_pre.tcl
+
 # The register files ship an empty layout, like the RAMs.
 export GDS_ALLOW_EMPTY        = fake.*
 

@@ -38,6 +38,17 @@ foreach iterm $sram_clock_pins {
   $iterm connect $nearest
 }
 
+# The SRAM pin load slows the edge on a leaf that takes SRAM clock pins (103 ps
+# at TT on R1, against 60), so each such leaf gets the strongest buffer.
+set strong_buffer [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+foreach iterm $sram_clock_pins {
+  foreach driver [[$iterm getNet] getITerms] {
+    if {[$driver isOutputSignal]} {
+      [$driver getInst] swapMaster $strong_buffer
+    }
+  }
+}
+
 # Port budgets follow the built tree, so the constraints are read again.
 set ::clock_tree_built 1
 source $::env(FLOW_SDC_FILE)

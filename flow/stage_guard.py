@@ -21,7 +21,7 @@ STAGES = [
                   ["Placement"],                                                   "3_"),
     ("cts",       ["flow/cts_macro_clocks.tcl", "flow/cts_repair.tcl"],
                   ["Clock tree and repair"],                                       "4_"),
-    ("route",     ["flow/final_report_pre.tcl"],
+    ("route",     ["flow/final_report_pre.tcl", "flow/global_route_pre.tcl"],
                   ["Routing and finish"],                                          "5_"),
 ]
 LATER_PREFIXES = ["1_", "2_", "3_", "4_", "5_", "6_"]
