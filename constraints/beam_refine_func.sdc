@@ -117,8 +117,6 @@ set_input_delay  {*}$core_edge -min 0    $core_scan_in
 set_output_delay {*}$core_edge -max 380  $core_scan_out
 set_output_delay {*}$core_edge -min 0    $core_scan_out
 
-# The chains are used in shift mode only. With scan_en held low no scan input
-# reaches a register, and the scan outputs carry no data that a receiver
-# samples, so neither is timed here.
-set_false_path -from [get_ports {scan_in[*]}]
-set_false_path -to   [get_ports {scan_out[*]}]
+# The scan ports stay timed here although only shift uses them, because the
+# flow repairs from these constraints: cut out, the scan inputs' hold went
+# unrepaired and missed by up to 40 ps in shift on R1.
