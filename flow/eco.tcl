@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# eco.tcl: slew and scan-port hold repair on the routed block
+# eco.tcl: slew and shift-hold repair on the routed block
 # -----------------------------------------------------------------------------
 
 # Inputs come from the environment: ECO_IN (routed database), ECO_OUT,
@@ -45,44 +45,14 @@ puts "ECO before repair"
 report_worst_slack -min -digits 1
 report_check_types -max_slew -violators
 
-# Places and cells before the repair
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
-}
-
-# Clock leaves that carry SRAM clock pins
-# The SRAM clock pins join register leaves after the tree is built. Their pin
-# capacitance made one leaf's slew 103 ps at TT, so every such leaf gets the
-# strongest buffer.
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  set sram_pins 0
-  set driver "NULL"
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    } elseif {[[[$iterm getInst] getMaster] isBlock]} {
-      incr sram_pins
-    }
-  }
-  if {$sram_pins > 0 && $driver != "NULL"} {
-    $driver swapMaster [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
-    utl::info FLW 931 "[$driver getName] drives $sram_pins SRAM clock pins on [$net getName] and becomes BUFx24"
-  }
-}
-
 # The repair sees global-route parasitics, as in the flow.
 remove_fillers
 global_route -congestion_iterations 30
 estimate_parasitics -global_routing
 global_route -start_incremental
 
-# Slew on the long nets that detailed routing lengthened, then hold on the
-# scan ports, which the functional constraints of the flow leave untimed. The
-# routed wires read up to 12% more slew than global routing estimates, so
+# Slew on the long nets that detailed routing lengthened, then hold in shift.
+# The routed wires read up to 12% more slew than global routing estimates, so
 # repair aims 20% under the limit.
 repair_design -slew_margin 20 -verbose
 repair_timing -hold -hold_margin 15 -verbose
@@ -90,29 +60,22 @@ repair_timing -hold -hold_margin 15 -verbose
 detailed_placement
 check_placement -verbose
 
-# Nets whose pins were added, resized or moved lose their wires, so that the
-# router connects them again.
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list {*}[$inst getLocation] [[$inst getMaster] getName]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+# Every signal net loses its wires and is routed again along the new guides.
+# Rerouting only the touched nets left the router with the old wires of the
+# others against guides for every net, which gave over a million markers in
+# the first iteration (run E1).
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
     continue
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net != "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-foreach net [dict values $touched] {
   set wire [$net getWire]
   if {$wire != "NULL"} {
     odb::dbWire_destroy $wire
+    incr rerouted
   }
 }
-utl::info FLW 930 "[dict size $touched] nets lose their wires for the ECO route"
+utl::info FLW 930 "$rerouted nets lose their wires for the ECO route"
 
 global_route -end_incremental
 detailed_route -output_drc $::env(ECO_REPORT_DIR)/eco_route_drc.rpt -verbose 1

@@ -5,11 +5,12 @@
 include = "signoff/beam_refine.limits.toml"
 design  = "design.json"
 
-# The final layout is the ECO stage's. A stage's database of the flow can be
-# judged before it exists (signoff run ... -D results=$base -D stage=3_place).
+# The final layout is the flow's. The ECO stage's is judged with
+# -D results=build/flow/results/asap7/beam_refine/eco, and a stage's database
+# before the final one with -D stage=3_place.
 [vars]
 base    = "build/flow/results/asap7/beam_refine/base"
-results = "build/flow/results/asap7/beam_refine/eco"
+results = "build/flow/results/asap7/beam_refine/base"
 stage   = "6_final"
 
 [files]
