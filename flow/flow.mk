@@ -57,16 +57,16 @@ final: route
 # because with both corners loaded the fast view gets slow output delays.
 VIEWS = $(FLOW_WORK)/views
 
-views: eco
+views: final
 	mkdir -p $(VIEWS)
 	for corner in slow fast; do \
-	  $(ORFS) FLOW_VARIANT=eco do-generate_abstract CORNERS=$$corner || exit 1; \
-	  cp $(ECO_RESULTS)/beam_refine_$$corner.lib $(VIEWS)/ || exit 1; \
+	  $(ORFS) do-generate_abstract CORNERS=$$corner || exit 1; \
+	  cp $(FLOW_RESULTS)/beam_refine_$$corner.lib $(VIEWS)/ || exit 1; \
 	done
-	cp $(ECO_RESULTS)/beam_refine.lef $(VIEWS)/
-	cp $(ECO_RESULTS)/6_final.gds $(VIEWS)/beam_refine.gds
-	cp $(ECO_RESULTS)/6_final.v $(VIEWS)/beam_refine.v
-	cp $(ECO_RESULTS)/6_final.spef $(VIEWS)/beam_refine.spef
+	cp $(FLOW_RESULTS)/beam_refine.lef $(VIEWS)/
+	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS)/beam_refine.gds
+	cp $(FLOW_RESULTS)/6_final.v $(VIEWS)/beam_refine.v
+	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS)/beam_refine.spef
 	cp constraints/beam_refine_func.sdc constraints/beam_refine_shift.sdc $(VIEWS)/
 
 # ECO on the routed block: slew and scan-port hold repair, an incremental
