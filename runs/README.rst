@@ -137,9 +137,57 @@ that the stage does not give. Each run has a record in this folder.
      - \-
      - \-
      - ``m1_mutants.rst``
+   * - C3
+     - clock tree (on P4)
+     - -8.2
+     - -129
+     - -10.2
+     - \-
+     - \-
+     - \-
+     - ``c3_clock_tree.rst``
+   * - G2
+     - global route
+     - -1.3
+     - -3
+     - +14.4
+     - 0
+     - \-
+     - \-
+     - ``c3_clock_tree.rst``
+   * - R1
+     - detailed route, GDS
+     - +13.9
+     - 0
+     - +8.9
+     - \-
+     - 0
+     - 19,138
+     - ``r1_route.rst``
+   * - X1
+     - whole sign-off run of R1
+     - +13.9
+     - 0
+     - -171.2 (shift)
+     - \-
+     - 0
+     - 19,138
+     - ``x1_signoff.rst``
+   * - P5
+     - detailed placement, frozen RTL
+     - +16.8
+     - 0
+     - -14.5
+     - \-
+     - \-
+     - 18,488
+     - ``p5_placement.rst``
 
 Area is cells and macros. P1 holds ideal clocks and placement parasitics, and
-its hold figure is before hold repair. C1 and C2 hold propagated clocks and
-placement parasitics. No run has been routed in detail yet, so no DRC figure exists. P2 is the
-placement of the current RTL; P1, C1, C2 and G1 are of the RTL before the
-lane's area rework.
+its hold figure is before hold repair. C1, C2 and C3 hold propagated clocks
+and placement parasitics, G2 global-route parasitics. R1 and X1 hold
+sign-off's figures with extracted parasitics; their hold column is the worst
+at FF in ``func`` and, for X1, the worst in ``shift``. P4 repeated P3 exactly
+and has no row. P1, C1, C2 and G1 are of the RTL before the lane's area
+rework; P2 to R1 and X1 are of the RTL before the freeze, and P5 is of the
+frozen RTL.
