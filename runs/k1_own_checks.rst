@@ -38,6 +38,10 @@ and are not kept.
      - a placed database with codebook 0 turned R90 and one scan input unhooked
      - ``FAIL orientation g_codebook\[0\].u_codebook/u_macro: R90`` ...
        ``check_floorplan: 42 passed, 6 failed``
+   * - check_floorplan, routed
+     - R1 with an M7 blockage added over one of its 65 M7 wire pieces
+     - ``FAIL  M7 reservation after routing: 1828514 wire shapes, 65 on M7,
+       1 inside the stripes: _0229_`` ... ``check_floorplan: 50 passed, 1 failed``
 
 Every check also fails when its input file is missing, with a ``FAIL cannot
 read`` or ``no readable database`` line.
