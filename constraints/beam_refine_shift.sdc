@@ -88,5 +88,6 @@ set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
 
 # The tester holds both reset pins through shift, and they reach only data
-# pins, so they keep no hold check.
+# pins, so they keep a bound of one shift period and no hold check.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]

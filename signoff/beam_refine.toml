@@ -54,6 +54,15 @@ modes     = ["shift"]
 input_ns  = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 
+# In func the scan ports are timed too, so that the flow repairs their hold,
+# with the stream ports' budget on the clk chains and the register port's on
+# chain 0.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.380]
+output_ns = [0.0, 0.380]
+
 # -----------------------------------------------------------------------------
 # Scan added by the flow
 # -----------------------------------------------------------------------------
