@@ -800,6 +800,42 @@ a synchronizer. The chains are inserted by the flow, so the RTL leaves
 Clock gates are ASAP7 ``ICGx1_ASAP7_75t_L`` cells behind the ``clock_gate``
 wrapper, with the test enable tied to ``scan_en``.
 
+Clock tree
+----------
+
+Each clock has one tree of ``BUFx12_ASAP7_75t_L`` buffers, sized for M5
+wires of about 19 ohm/um rather than the platform's estimate of 51 ohm/um.
+The SRAM clock pins are taken off the tree before it is built and joined to
+the nearest register leaf afterwards, so that every SRAM is clocked with the
+registers around it and not on an earlier tree of its own. Because the pin
+load of the SRAMs slows the edge on such a leaf, every leaf that carries SRAM
+clock pins is driven by a ``BUFx24_ASAP7_75t_L``, set after the tree.
+The 16 clock gates of the snapshot receiver sit on a short tree ahead of
+their registers. The constraints are read again once the tree is built, so
+that the port budgets count from the tree's mean arrival.
+
+The figures of the sign-off run of the frozen RTL (X3) are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - Mean arrival of ``clk`` at its registers
+     - 294 ps
+     - 219 ps
+     - 176 ps
+   * - Mean arrival of ``cfg_clk`` at its registers
+     - 94 ps
+     - 69 ps
+     - 54 ps
+
+The skew of ``clk`` between related registers is 41 ps, the skew at the port
+registers 10.0 ps, and the worst clock-pin slew at TT 53.5 ps.
+
 Floorplan
 =========
 
@@ -816,54 +852,49 @@ which makes the core exactly 3:2. The row count is the even number nearest
 to the one at which the used area fills 53% of the core. The die adds a margin of 4 rows
 (1.08 um) above and below the core and 30 sites (1.62 um) at each side.
 
-The outline is frozen at RTL freeze, which has not been declared yet. Until
-then it follows the synthesized area, and its figures are listed below.
+The outline was frozen at RTL freeze at 568 rows of 4,260 sites, and the
+flow now takes that row count instead of deriving it. The figures below are
+those of the floorplan of run P5, whose netlist is the frozen RTL's. Run R1,
+the first routed database, was made on the RTL before the freeze at 562 rows
+of 4,215 sites (227.61 x 151.74 um core).
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 50 50
 
    * - Quantity
-     - First synthesis
-     - Flow run of the placed design
+     - Run P5 floorplan
    * - Standard cells, flops at scan size
-     - not recorded
-     - 14,982.7 um\ :sup:`2`
+     - 14,627.8 um\ :sup:`2`
    * - Four banks and two codebooks
      - 3,932.5 um\ :sup:`2`
-     - 3,932.5 um\ :sup:`2`
    * - Tap cells
-     - not recorded
-     - 184.1 um\ :sup:`2`
+     - 182.2 um\ :sup:`2`
    * - Used area
-     - not recorded
-     - 19,099.3 um\ :sup:`2`
+     - 18,742.6 um\ :sup:`2`
    * - Rows x sites
-     - 590 x 4,425
-     - 574 x 4,305
+     - 568 x 4,260
    * - Core
-     - 238.95 x 159.30 um
-     - 232.47 x 154.98 um
+     - 230.04 x 153.36 um
    * - Die
-     - 242.19 x 161.46 um
-     - 235.71 x 157.14 um
+     - 233.28 x 155.52 um
    * - Utilization
-     - 53.1% predicted
-     - 53.0% predicted, 52.93% measured
+     - 53.1% predicted, 53.05% measured
 
-The first synthesis figures replace the plan's 414 rows of 3,105 sites, which
-came from an estimate of 50,000 cells. The flow sizes the outline a second
-time from the floorplan database, because dead-logic removal, tie repair and
-unbuffering at the floorplan remove about 10,000 cells, which left the first
-outline at 50.1%. The measured utilization counts cells, taps and macros over
-the core of the floorplan database.
+The first synthesis gave 590 rows of 4,425 sites, which replaced the plan's
+414 rows of 3,105 sites, an estimate from 50,000 cells. The lane area rework
+then brought the outline to its frozen size. The flow sized the outline a
+second time from the floorplan database, because dead-logic removal, tie
+repair and unbuffering at the floorplan remove about 10,000 cells. The
+measured utilization counts cells, taps and macros over the core of the
+floorplan database.
 
 Regions
 -------
 
 Regions are vertical strips sized from the synthesized area of their units
 at a local density of at most 60%, with room for the hold buffers on each
-macro's pin side. The regions of the flow run of the placed design are listed
+macro's pin side. The regions of run P5 are listed
 below, with x measured from the die's west edge.
 
 .. list-table::
@@ -872,9 +903,9 @@ below, with x measured from the die's west edge.
 
    * - Region
      - Contents
-   * - West strip, x 1.62 to 12.26 um
+   * - West strip, x 1.62 to 12.37 um
      - ``snapshot_rx``, with the stream pins at mid height
-   * - Lane array, x 12.26 to 164.20 um
+   * - Lane array, x 12.37 to 161.54 um
      - Lanes 0 and 1 in the north half, lanes 2 and 3 in the south half.
        Banks 0 and 1 against the north edge and banks 2 and 3 against the
        south edge, the even lanes' banks at the west end and the odd lanes'
@@ -882,15 +913,15 @@ below, with x measured from the die's west edge.
    * - Centre band of the lane array
      - ``vector_file``, ``normalizer`` and ``sequencer``, at equal distance
        from the four lanes
-   * - Codebook zone, x 164.20 to 213.72 um
+   * - Codebook zone, x 161.54 to 211.06 um
      - Codebook 0 against the north edge and codebook 1 against the south
        edge, with logic in the space above and below them
-   * - East strip, x 213.72 to 234.09 um
+   * - East strip, x 211.06 to 231.66 um
      - ``quantizer``, ``reg_port``, ``result_port`` and the remaining logic,
        next to the east pins
 
 The west and east strips are sized at 60%. The lane array holds the four
-lanes and the centre units, 12,099 um\ :sup:`2` of cells, at 54% density
+lanes and the centre units, 11,743 um\ :sup:`2` of cells, at 54% density
 after its four banks.
 
 Macros
@@ -960,7 +991,8 @@ pins, so the drop in the chip's own grid comes on top of it. At the typical
 corner's 0.7 V this is 14 mV on VDD and 14 mV on VSS. The analysis assumes
 3 mW for each bank and 4 mW for each codebook, 20 mW for the six macros,
 which is 28.6 mA at 0.7 V. The standard cells add the power of the workload
-run.
+run. In run X3 the workload gave 87.2 mW at TT and the drop was 1.42%
+(9.9 mV), with the grid fed at its M9 pins.
 
 Timing plan
 ===========
@@ -1181,12 +1213,21 @@ The figures measured so far against these targets are listed below.
    * - Register access latency
      - 5 to 6 ``cfg_clk`` cycles
      - Bench run regs
-   * - Cells
-     - 117,020
-     - First flow synthesis
-   * - Utilization at the floorplan
-     - 52.93%
-     - Flow run of the placed design
+   * - Cells, frozen RTL
+     - 102,232
+     - Synthesis of run P5
+   * - Utilization at the floorplan, frozen RTL
+     - 53.05%
+     - Run P5
+   * - Setup and hold slack, worst corner, ``func``
+     - +6.9 ps, -0.8 ps
+     - Sign-off run X3
+   * - Power, workload at TT
+     - 87.2 mW
+     - Sign-off run X3
+   * - Static IR drop
+     - 1.42%
+     - Sign-off run X3
 
 Stage slack, fanout and the Vt share are reported by the own checks
 stage_slack, fanout and vt_mix. Their latest figures, and the placed cell

@@ -182,12 +182,39 @@ that the stage does not give. Each run has a record in this folder.
      - \-
      - 18,488
      - ``p5_placement.rst``
+   * - E1
+     - ECO on R1 (stopped in routing)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``e1_eco.rst``
+   * - R2
+     - detailed route, GDS, frozen RTL
+     - +6.9
+     - 0
+     - -0.8
+     - 0
+     - 0
+     - 19,533
+     - ``r2_route.rst``
+   * - X3
+     - whole sign-off run of R2
+     - +6.9
+     - 0
+     - -0.8
+     - \-
+     - 0
+     - 19,533
+     - ``r2_route.rst``
 
 Area is cells and macros. P1 holds ideal clocks and placement parasitics, and
 its hold figure is before hold repair. C1, C2 and C3 hold propagated clocks
-and placement parasitics, G2 global-route parasitics. R1 and X1 hold
+and placement parasitics, G2 global-route parasitics. R1, X1, R2 and X3 hold
 sign-off's figures with extracted parasitics; their hold column is the worst
 at FF in ``func`` and, for X1, the worst in ``shift``. P4 repeated P3 exactly
 and has no row. P1, C1, C2 and G1 are of the RTL before the lane's area
-rework; P2 to R1 and X1 are of the RTL before the freeze, and P5 is of the
-frozen RTL.
+rework; P2 to R1, X1 and E1 are of the RTL before the freeze, and P5, R2 and
+X3 are of the frozen RTL.
