@@ -13,7 +13,7 @@ CONFIG = "flow/config.mk"
 # Inputs of each stage (files, and the titled sections of the settings that
 # the stage reads), and the result prefix that the stage writes first
 STAGES = [
-    ("synth",     ["rtl/*.sv", "flow/synth_keep.tcl", "constraints/*.sdc", "flow/beam_refine_flow.sdc"],
+    ("synth",     ["rtl/*.sv", "flow/synth_keep.tcl", "constraints/beam_refine_func.sdc", "flow/beam_refine_flow.sdc"],
                   ["", "Libraries and corners", "Synthesis"],                      "1_"),
     ("floorplan", ["flow/floorplan.py", "flow/scan_replace.tcl"],
                   ["Floorplan"],                                                   "2_"),

@@ -142,3 +142,13 @@ stage table, worst setup slack in ps with extracted parasitics:
 Not done: the hold buffer for the last endpoint, and the new cut of the
 normalizer's stages that the spread needs. Coverage (99.5%, 99.1%) and
 mutants (27 of 30, 19 of 20) pass in X3 as in X1.
+
+After X3, a call of ``make views`` on the same build folder found the
+shift constraints changed since the flow had started (R2 ran from commit
+7c13d18 with the flow inputs of b28d33e; only the shift constraints, which
+the flow does not read, differ). The stage guard counted every constraints
+file as an input of synthesis, so it removed R2's results and started the
+flow again, which was stopped in the clock-tree stage. R2's database and
+GDS are therefore not kept; they rebuild from commit b28d33e. The guard now
+counts only the constraint files that the flow reads, and ``make views`` has
+not run to its end.
