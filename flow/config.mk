@@ -92,10 +92,11 @@ export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/place_repair.tcl
 # Clock tree and repair
 # -----------------------------------------------------------------------------
 
-# One strong buffer drives every level, and gated branches are balanced by
-# level with the free ones.
+# One strong buffer drives every level. The tree builder no longer balances
+# gated branches by level (CTS-0132), so the clock gates stay on their own
+# short tree.
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
-                                -balance_levels -buf_list BUFx12_ASAP7_75t_L
+                                -buf_list BUFx12_ASAP7_75t_L
 
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(FLOW_DIR)/cts_macro_clocks.tcl
