@@ -18,7 +18,7 @@ load_design $check
 # like) removed and every hierarchy separator written as a dot; * is the only
 # wildcard. Yosys names a register after the port or wire it drives when that
 # name wins over its own, so a stage also lists those names.
-set stages {mul1 mul2 acc1 red1 red2 rsq1 rsq2 rsq3 scl1 scl2}
+set stages {mul1 mul2 acc1 red1 red2 nrm1 rsq1 rsq2 rsq3 scl1 scl2}
 
 # Lane
 lappend patterns(mul1) {g_lane[*].u_lane.mul1_*}
@@ -36,6 +36,7 @@ lappend patterns(red2) {u_normalizer.red2_*}
 lappend patterns(red2) {u_normalizer.norm_sum[*]}
 
 # Normalize, seed and Newton steps
+lappend patterns(nrm1) {u_normalizer.nrm1_*}
 lappend patterns(rsq1) {u_normalizer.rsq1_*}
 lappend patterns(rsq2) {u_normalizer.rsq2_*}
 # rsq2_rows feed the carry-save inputs of the second Newton tree

@@ -524,21 +524,21 @@ command is at the lane's inputs.
      - budget
    * - Normalizer, from the cycle of the last row group to the last vector
        write
-     - 27
+     - 29
      - budget
    * - Less the cycle from the first command to the first bank read
      - -1
      - budget
    * - Iteration
-     - 97
+     - 99
      - measured
    * - Limit
      - 112
      -
 
-The figure of 97 cycles was measured by the own check iteration_latency on the
-cases snap5_it16 and workload, and it leaves 15 cycles of the limit. The tail
-after the dispatch cycles is 33 cycles against the allowed 48.
+The figure of 99 cycles was measured by the own check iteration_latency on the
+case snap5_it16, and it leaves 13 cycles of the limit. The tail after the
+dispatch cycles is 35 cycles against the allowed 48.
 
 The lane multiplies in two stages. The first (``mul1_``) forms the radix-4
 Booth rows of both products of a complex part and reduces them in carry-save
@@ -546,12 +546,12 @@ form, and the second (``mul2_``) is the final adder. The accumulate (``acc1_``)
 follows. A covariance command writes its bank word back 7 cycles after the
 command.
 
-The normalizer takes 28 cycles from the last row group to the last vector
+The normalizer takes 30 cycles from the last row group to the last vector
 write, counting both end cycles. It has one Newton multiplier shared by both
 Newton steps and four scaling multipliers. The rounded element is registered
 (``scl2_``) before the write, so the write cycle holds no rounding.
 
-Because the tail of 33 cycles is shorter than the other chain's 64 dispatch
+Because the tail of 35 cycles is shorter than the other chain's 64 dispatch
 cycles, the chains follow each other with no gap.
 
 Correlation and local search
@@ -617,20 +617,20 @@ The measured report latencies are listed below.
      - Cycles
    * - Sustained stream, eight iterations
      - bench run workload
-     - 4,661
+     - 4,663
    * - 16 search steps on both chains, eight iterations (cases full_scale,
        rank_one and search_tie)
      - bench run cases
-     - 5,073
+     - 5,071
    * - 16 iterations (case snap5_it16)
      - bench run cases
-     - 5,736
+     - 5,738
 
 The workload figure is the bench figure ``report_cycles``, and the same run
 measures one snapshot per 128 cycles (``snapshot_cycles``). The worst case
-leaves 927 cycles of the limit. At 16 iterations the limit does not apply.
+leaves 929 cycles of the limit. At 16 iterations the limit does not apply.
 With 16 search steps on both chains there, the latency would be about
-5,073 + 8 x 128 = 6,097 cycles.
+5,071 + 8 x 128 = 6,095 cycles.
 
 Clocks, resets and modes
 ========================
@@ -1126,8 +1126,10 @@ listed below.
      - Lane accumulator, the single-cycle 40-bit loop
    * - ``red1_``, ``red2_``
      - Normalizer, squarer rows and sum of squares
+   * - ``nrm1_``
+     - Leading-zero count and mantissa shift
    * - ``rsq1_``
-     - Mantissa shift and seed lookup
+     - Mantissa rounding and seed lookup
    * - ``rsq2_``, ``rsq3_``
      - Newton multiplier, first and second half with rounding
    * - ``scl1_``, ``scl2_``
@@ -1140,9 +1142,15 @@ rounded down.
 
 Stages are cut by delay and not by operation. A first estimate from the slow
 Liberty put the seed lookup at about 110 ps of logic and the mantissa shift
-at about 370 ps, 260 ps apart, which would break the spread if each had its
-own cycle. The shift and the seed lookup therefore share a cycle. The rounded
-element is registered in ``scl2_`` before the write to the vector registers.
+at about 370 ps, so the two first shared a cycle. On the routed R2 that
+cycle held 840 ps of logic and kept 19 ps of slack against the multiplier's
+253 ps. The count and the shift now take one cycle (``nrm1_``), and the
+rounding of the mantissa and the seed lookup the next (``rsq1_``). In the
+same change the Newton operand selects are decoded one cycle ahead from the
+step counter, each scaling multiplier takes its own copy of r, and t is
+read from the store one cycle before it is shifted, so that no multiplier
+tree starts behind a decoder or a shifter. The rounded element is registered
+in ``scl2_`` before the write to the vector registers.
 Synthesis sizes an unregistered output path of a unit to the unit's worst
 depth, because it does not see the budget at the unit's port, so rounding in
 the write cycle arrived at the port 875 ps after the clock.
@@ -1202,13 +1210,13 @@ The figures measured so far against these targets are listed below.
      - 128 cycles
      - Bench run workload
    * - Report latency, workload
-     - 4,661 cycles
+     - 4,663 cycles
      - Bench run workload
    * - Report latency, worst case at eight iterations
-     - 5,073 cycles
+     - 5,071 cycles
      - Bench run cases
    * - Power iteration
-     - 97 cycles
+     - 99 cycles
      - Own check iteration_latency
    * - Register access latency
      - 5 to 6 ``cfg_clk`` cycles

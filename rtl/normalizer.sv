@@ -304,7 +304,7 @@ module normalizer
   end
 
   // ---------------------------------------------------------------------------
-  // Normalize and seed
+  // Normalize
   // ---------------------------------------------------------------------------
 
   // count of zero pairs above the first nonzero pair, as a tree over 32 pairs
@@ -319,9 +319,7 @@ module normalizer
   logic [LZ_LEVELS:0][SUM_W-1:0]          norm_stage;
   logic [SUM_W-1:0]                       norm_aligned;
   logic                                   norm_round;
-  logic [M_W-1:0]                         norm_m;
   logic [M_W-1:0]                         norm_top;
-  logic                                   norm_carry;
   logic [5:0]                             norm_index;
   logic [1:0][ROOT_W-1:0]                 norm_seeds;
   logic [1:0][VALUE_W-1:0]                norm_squares;
@@ -372,19 +370,53 @@ module normalizer
 
   assign norm_top = norm_aligned[SUM_W-1:SUM_W-M_W];
 
-  always_comb begin
-    if ((&norm_top) && norm_round) begin
-      norm_m = '1;
+  // The count and the shift take one cycle, and the rounding and the seed
+  // lookup the next. Together they were 840 ps of logic (R2).
+  logic [M_W-1:0]     nrm1_top;
+  logic               nrm1_round;
+  logic [ALIGN_W-1:0] nrm1_shift;
+  logic               nrm1_zero;
+  logic               nrm1_chain;
+  logic               nrm1_final;
+
+  always_ff @(posedge clk) begin
+    if (red2_final) begin
+      nrm1_top   <= norm_top;
+      nrm1_round <= norm_round;
+      nrm1_shift <= norm_shift;
+      nrm1_zero  <= norm_sum == '0;
+      nrm1_chain <= red2_chain;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      nrm1_final <= 1'b0;
     end else begin
-      norm_m = norm_top + {{(M_W-1){1'b0}}, norm_round};
+      nrm1_final <= red2_final;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Seed
+  // ---------------------------------------------------------------------------
+
+  logic [M_W-1:0] seed_m;
+  logic           seed_carry;
+
+  always_comb begin
+    if ((&nrm1_top) && nrm1_round) begin
+      seed_m = '1;
+    end else begin
+      seed_m = nrm1_top + {{(M_W-1){1'b0}}, nrm1_round};
     end
   end
 
   // The table is read at the index of the unrounded M, and the rounding
   // carry picks that entry or the next, which keeps the 24-bit increment off
   // the table path.
-  assign norm_index = norm_top[M_W-1] ? {1'b1, norm_top[M_W-2:M_W-6]} : {1'b0, norm_top[M_W-3:M_W-7]};
-  assign norm_carry = norm_round & (norm_top[M_W-1] ? &norm_top[M_W-7:0] : &norm_top[M_W-8:0]);
+  assign norm_index = nrm1_top[M_W-1] ? {1'b1, nrm1_top[M_W-2:M_W-6]} : {1'b0, nrm1_top[M_W-3:M_W-7]};
+  assign seed_carry = nrm1_round & (nrm1_top[M_W-1] ? &nrm1_top[M_W-7:0] : &nrm1_top[M_W-8:0]);
 
   rsqrt_seed u_seed (
     .index       (norm_index),
@@ -394,8 +426,8 @@ module normalizer
     .square_next (norm_squares[1])
   );
 
-  assign norm_seed   = norm_seeds[norm_carry];
-  assign norm_square = norm_squares[norm_carry];
+  assign norm_seed   = norm_seeds[seed_carry];
+  assign norm_square = norm_squares[seed_carry];
 
   // ---------------------------------------------------------------------------
   // Newton steps
@@ -425,28 +457,32 @@ module normalizer
   logic [VALUE_W-1:0]  rsq3_square;
   logic                rsq_busy;
   logic [3:0]          rsq_count;
-  logic [2:0]          rsq_step;
+  logic [3:0]          rsq_count_next;
+  logic [2:0]          rsq_step_next;
+  logic [1:0]          rsq_op_next;
   logic [1:0]          rsq_op;
-
-  assign rsq_step = rsq_count[3:1];
-
-  always_comb begin
-    case (rsq_step)
-      3'd1:    rsq_op = OP_ROOT;
-      3'd2:    rsq_op = OP_SQUARE;
-      3'd4:    rsq_op = OP_ROOT;
-      default: rsq_op = OP_PRODUCT;
-    endcase
-  end
+  logic [2:0]          newton_x_select;
+  logic [3:0]          newton_y_select;
 
   always_ff @(posedge clk) begin
-    if (red2_final) begin
-      rsq1_m      <= norm_m;
+    if (nrm1_final) begin
+      rsq1_m      <= seed_m;
       rsq1_root   <= norm_seed;
       rsq1_square <= norm_square;
-      rsq1_shift  <= norm_shift;
-      rsq1_zero   <= norm_sum == '0;
-      rsq1_chain  <= red2_chain;
+      rsq1_shift  <= nrm1_shift;
+      rsq1_zero   <= nrm1_zero;
+      rsq1_chain  <= nrm1_chain;
+    end
+  end
+
+  // step counter
+  always_comb begin
+    if (nrm1_final) begin
+      rsq_count_next = 4'd0;
+    end else if (rsq_busy) begin
+      rsq_count_next = rsq_count + 4'd1;
+    end else begin
+      rsq_count_next = rsq_count;
     end
   end
 
@@ -454,12 +490,40 @@ module normalizer
     if (rst) begin
       rsq_busy  <= 1'b0;
       rsq_count <= 4'd0;
-    end else if (red2_final) begin
-      rsq_busy  <= 1'b1;
-      rsq_count <= 4'd0;
-    end else if (rsq_busy) begin
-      rsq_busy  <= rsq_count != 4'd9;
-      rsq_count <= rsq_count + 4'd1;
+    end else begin
+      rsq_busy  <= nrm1_final | (rsq_busy & (rsq_count != 4'd9));
+      rsq_count <= rsq_count_next;
+    end
+  end
+
+  // The operation and the operand selects are decoded from the next count
+  // and registered, so that the multiplier rows start from flops. Decoded
+  // from the count register they cost 170 ps of the Newton stage (R2).
+  assign rsq_step_next = rsq_count_next[3:1];
+
+  always_comb begin
+    case (rsq_step_next)
+      3'd1:    rsq_op_next = OP_ROOT;
+      3'd2:    rsq_op_next = OP_SQUARE;
+      3'd4:    rsq_op_next = OP_ROOT;
+      default: rsq_op_next = OP_PRODUCT;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rsq_op          <= OP_PRODUCT;
+      newton_x_select <= 3'b001;
+      newton_y_select <= 4'b0001;
+    end else begin
+      rsq_op             <= rsq_op_next;
+      newton_x_select[0] <= rsq_op_next == OP_PRODUCT;
+      newton_x_select[1] <= rsq_op_next != OP_PRODUCT && rsq_step_next == 3'd1;
+      newton_x_select[2] <= rsq_op_next != OP_PRODUCT && rsq_step_next != 3'd1;
+      newton_y_select[0] <= rsq_step_next == 3'd0;
+      newton_y_select[1] <= rsq_step_next != 3'd0 && rsq_op_next == OP_SQUARE;
+      newton_y_select[2] <= rsq_step_next != 3'd0 && rsq_op_next == OP_ROOT;
+      newton_y_select[3] <= rsq_step_next != 3'd0 && rsq_op_next == OP_PRODUCT;
     end
   end
 
@@ -471,22 +535,13 @@ module normalizer
   logic [NEWTON_LEVELS:0][NEWTON_ROWS-1:0][NEWTON_W-1:0] newton_tree;
 
   always_comb begin
-    if (rsq_op == OP_PRODUCT) begin
-      newton_x = rsq1_m;
-    end else if (rsq_step == 3'd1) begin
-      newton_x = {{(M_W-ROOT_W){1'b0}}, rsq1_root};
-    end else begin
-      newton_x = {{(M_W-ROOT_W){1'b0}}, rsq3_root};
-    end
-    if (rsq_step == 3'd0) begin
-      newton_y = rsq1_square;
-    end else if (rsq_op == OP_SQUARE) begin
-      newton_y = {1'b0, rsq3_root};
-    end else if (rsq_op == OP_ROOT) begin
-      newton_y = {1'b0, rsq3_c};
-    end else begin
-      newton_y = rsq3_square;
-    end
+    newton_x = ({M_W{newton_x_select[0]}} & rsq1_m)
+             | ({M_W{newton_x_select[1]}} & {{(M_W-ROOT_W){1'b0}}, rsq1_root})
+             | ({M_W{newton_x_select[2]}} & {{(M_W-ROOT_W){1'b0}}, rsq3_root});
+    newton_y = ({VALUE_W{newton_y_select[0]}} & rsq1_square)
+             | ({VALUE_W{newton_y_select[1]}} & {1'b0, rsq3_root})
+             | ({VALUE_W{newton_y_select[2]}} & {1'b0, rsq3_c})
+             | ({VALUE_W{newton_y_select[3]}} & rsq3_square);
     case (rsq_op)
       OP_PRODUCT: newton_constant = PRODUCT_OFFSET;
       OP_ROOT:    newton_constant = ROOT_HALF;
@@ -602,15 +657,21 @@ module normalizer
 
   logic                                  scale_run;
   logic [2:0]                            scale_pair;
+  logic                                  read_valid;
+  logic                                  read_last;
+  logic [2:0]                            read_index;
+  logic [3:0][T_W-1:0]                   read_t;
   logic                                  scale_valid;
   logic                                  scale_last;
   logic [2:0]                            scale_index;
   logic [3:0][SCALED_W-1:0]              scale_t;
+  logic [3:0][ROOT_W-1:0]                scale_root;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       scale_run   <= 1'b0;
       scale_pair  <= 3'd0;
+      read_valid  <= 1'b0;
       scale_valid <= 1'b0;
     end else begin
       if (rsq_busy && rsq_count == 4'd9) begin
@@ -620,28 +681,40 @@ module normalizer
         scale_run  <= scale_pair != 3'd7;
         scale_pair <= scale_pair + 3'd1;
       end
-      scale_valid <= scale_run;
+      read_valid  <= scale_run;
+      scale_valid <= read_valid;
     end
   end
 
-  // t is shifted left by 26 - e, so that every element scales by a fixed
-  // 2^-27. The shift by multiples of four is done here and the rest in the
-  // first multiplier stage, which balances the two cycles.
+  // The store is read in one cycle and t is shifted left by 26 - e in the
+  // next, so that every element scales by a fixed 2^-27 and the multiplier
+  // rows start from flops. With the shift split over the read and the
+  // multiplier cycles, the shift select fanned out to 49 loads ahead of the
+  // tree (R2).
   logic [ELEMENTS*2*T_W-1:0] scale_store;
   logic [3:0][T_W-1:0]       scale_read;
 
   assign scale_store = rsq1_chain ? store[1] : store[0];
   assign scale_read  = scale_store[4*T_W*scale_pair +: 4*T_W];
 
+  always_ff @(posedge clk) begin
+    read_t     <= scale_read;
+    read_index <= scale_pair;
+    read_last  <= scale_pair == 3'd7;
+  end
+
+  // Each multiplier takes its own copy of r, which holds still while the
+  // scaling runs.
   for (genvar m = 0; m < 4; m++) begin : g_scale_read
     always_ff @(posedge clk) begin
-      scale_t[m] <= {{(SCALED_W-T_W){scale_read[m][T_W-1]}}, scale_read[m]} << {rsq1_shift[ALIGN_W-1:2], 2'b00};
+      scale_t[m]    <= {{(SCALED_W-T_W){read_t[m][T_W-1]}}, read_t[m]} << rsq1_shift;
+      scale_root[m] <= rsq3_root;
     end
   end
 
   always_ff @(posedge clk) begin
-    scale_index <= scale_pair;
-    scale_last  <= scale_pair == 3'd7;
+    scale_index <= read_index;
+    scale_last  <= read_last;
   end
 
   // Rows of t * r carry the inverted sign bit of t. One constant row restores
@@ -662,10 +735,10 @@ module normalizer
     logic [SCALE_ROWS-1:0][PRODUCT_W-1:0]                 rows;
     logic [SCALE_LEVELS:0][SCALE_ROWS-1:0][PRODUCT_W-1:0] tree;
 
-    assign t = scale_t[m] << rsq1_shift[1:0];
+    assign t = scale_t[m];
 
     for (genvar j = 0; j < ROOT_W; j++) begin : g_row
-      assign rows[j] = PRODUCT_W'({~(rsq3_root[j] & t[SCALED_W-1]), t[SCALED_W-2:0] & {(SCALED_W-1){rsq3_root[j]}}}) << j;
+      assign rows[j] = PRODUCT_W'({~(scale_root[m][j] & t[SCALED_W-1]), t[SCALED_W-2:0] & {(SCALED_W-1){scale_root[m][j]}}}) << j;
     end
 
     assign rows[ROOT_W] = SIGN_OFFSET;
@@ -784,8 +857,8 @@ module normalizer
     if (!rst && check_enable && lane_valid) begin
       assert (!narrow_valid && !square_run);
     end
-    if (!rst && check_enable && red2_final) begin
-      assert (!rsq_busy && !scale_run && !scale_valid && !scl1_valid);
+    if (!rst && check_enable && nrm1_final) begin
+      assert (!rsq_busy && !scale_run && !read_valid && !scale_valid && !scl1_valid);
     end
   end
 
