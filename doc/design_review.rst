@@ -104,7 +104,7 @@ The findings are listed below.
        lanes pass by only 0.3 cycles.
      - Serious
      - Five lanes dropped. The lane count was later fixed at four
-       (R2-4). The iteration was measured at 97 cycles, a tail of 33.
+       (R2-4). The iteration was measured at 99 cycles, a tail of 35.
      - own check iteration_latency
    * - R1-2
      - A codebook access held until the set has reported leaves the port
@@ -304,6 +304,11 @@ each with the run or check that covers it.
      - own check iteration_latency, own check stage_slack
    * - Rounded normalizer output registered in ``scl2_`` before the write
      - Normalizer tail 28 cycles, iteration 97 cycles
+     - own check iteration_latency, own check stage_slack
+   * - Mantissa count and shift in a stage of their own (``nrm1_``) ahead
+       of the seed lookup, and the store read one cycle ahead of the
+       scaling shift, after the routed R2 kept 19 ps in the shared cycle
+     - Normalizer tail 30 cycles, iteration 99 cycles
      - own check iteration_latency, own check stage_slack
    * - One magnitude unit in the quantizer, one search element every other
        cycle
