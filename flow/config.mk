@@ -101,9 +101,7 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(FLOW_DIR)/cts_macro_clocks.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_repair.tcl
-# Routing took up to 16 ps of hold from the SRAM write-data inputs that the
-# repair at global route had left at 15 ps (R2), so hold is repaired to 30.
-export HOLD_SLACK_MARGIN      = 30
+export HOLD_SLACK_MARGIN      = 15
 export SETUP_SLACK_MARGIN     = 0
 export TNS_END_PERCENT        = 100
 

@@ -53,6 +53,16 @@ foreach iterm $sram_clock_pins {
 set ::clock_tree_built 1
 source $::env(FLOW_SDC_FILE)
 
+# Routing took up to 16 ps of hold from SRAM inputs that the repair at global
+# route had left at its 15 ps margin (R2). A margin of 30 ps everywhere gave
+# 17,119 hold endpoints to repair instead of 5,719 (R3), so only the SRAM
+# clock pins get 16 ps more hold uncertainty.
+set sram_hold_pins [get_pins -quiet {*/u_macro/clk */u_macro/wclk */u_macro/rclk}]
+if {[llength $sram_hold_pins] != 10} {
+  error "cts_repair: [llength $sram_hold_pins] SRAM clock pins found, 10 expected"
+}
+set_clock_uncertainty -hold 24 $sram_hold_pins
+
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
