@@ -53,20 +53,23 @@ route: cts
 final: route
 	$(ORFS) finish
 
-# Hand-off views. Each corner's Liberty is written in a session of its own,
-# because with both corners loaded the fast view gets slow output delays.
-VIEWS = $(FLOW_WORK)/views
+# Hand-off views of the routed block (the ECO's when there is one). Each
+# corner's model is written in a session of its own.
+VIEWS      = $(FLOW_WORK)/views
+VIEWS_FROM = $(firstword $(wildcard $(ECO_RESULTS)/6_final.odb) $(FLOW_RESULTS)/6_final.odb)
 
 views: final
+	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)
 	for corner in slow fast; do \
-	  $(ORFS) do-generate_abstract CORNERS=$$corner || exit 1; \
-	  cp $(FLOW_RESULTS)/beam_refine_$$corner.lib $(VIEWS)/ || exit 1; \
+	  VIEWS_DB=$(VIEWS_FROM) VIEWS_SPEF=$(basename $(VIEWS_FROM)).spef VIEWS_SDC=$(abspath constraints/beam_refine_func.sdc) \
+	  VIEWS_CORNER=$$corner VIEWS_OUT=$(VIEWS) FLOW_HOME=$(FLOW_HOME) \
+	    $(OPENROAD) -no_init -exit flow/write_views.tcl > $(VIEWS)/write_views_$$corner.log 2>&1 \
+	    || (tail -20 $(VIEWS)/write_views_$$corner.log; exit 1); \
 	done
-	cp $(FLOW_RESULTS)/beam_refine.lef $(VIEWS)/
-	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS)/beam_refine.gds
-	cp $(FLOW_RESULTS)/6_final.v $(VIEWS)/beam_refine.v
-	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS)/beam_refine.spef
+	cp $(basename $(VIEWS_FROM)).gds $(VIEWS)/beam_refine.gds
+	cp $(basename $(VIEWS_FROM)).v $(VIEWS)/beam_refine.v
+	cp $(basename $(VIEWS_FROM)).spef $(VIEWS)/beam_refine.spef
 	cp constraints/beam_refine_func.sdc constraints/beam_refine_shift.sdc $(VIEWS)/
 
 # ECO on the routed block: slew and scan-port hold repair, an incremental
