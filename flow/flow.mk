@@ -53,12 +53,15 @@ route: cts
 final: route
 	$(ORFS) finish
 
-# Hand-off views of the routed block (the ECO's when there is one). Each
-# corner's model is written in a session of its own.
+# Hand-off views of the routed block (the ECO's when there is one), after
+# make final. Each corner's model is written in a session of its own. The
+# target does not call the flow, because ORFS merges the GDS again on every
+# call of its finish target, even with nothing changed.
 VIEWS      = $(FLOW_WORK)/views
 VIEWS_FROM = $(firstword $(wildcard $(ECO_RESULTS)/6_final.odb) $(FLOW_RESULTS)/6_final.odb)
 
-views: final
+views:
+	test -e $(VIEWS_FROM) || (echo "views: no routed database $(VIEWS_FROM)"; exit 1)
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)
 	for corner in slow fast; do \
