@@ -14,6 +14,7 @@ import beam_refine_model as model
 CASES_DIR   = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
 FULL_SCALE  = (-2048, 2047)
 RESULTS     = 2
+SWEEP_CASES = 9
 
 
 # -----------------------------------------------------------------------------
@@ -81,9 +82,25 @@ def write_lines(path, lines):
     path.write_text("".join(line + "\n" for line in lines))
 
 
+# The seed table is read at the unrounded mantissa, whose entry and the next
+# one a rounding carry chooses between.
+def table_index(total):
+    shift = 2 * ((total.bit_length() + 1) // 2) - model.M_BITS
+    top = total >> shift if shift >= 0 else total << -shift
+    return model.seed_index(top)
+
+
+def table_indices(results):
+    return {table_index(debug["S"]) for r in results for _, debug in r["trace"] if debug["S"]}
+
+
+table_reached = set()
+
+
 def write_case(out, name, beats, iterations, codebooks):
     snapshots, frame_errors = model.parse_stream(beats)
     results = model.refine(snapshots, iterations, *codebooks)
+    table_reached.update(table_indices(results))
 
     folder = out / name
     folder.mkdir(parents=True, exist_ok=True)
@@ -315,6 +332,42 @@ def case_framing(out):
     assert parsed == snapshots[2:] and errors == 2
 
 
+def case_seed_sweep(out):
+    # One snapshot of a single plane wave per chain. Its amplitude sets the
+    # mantissa of every sum of squares, so a search over amplitudes finds
+    # the chains that reach the seed table entries the other cases leave out.
+    rng = numpy.random.default_rng(14)
+    direction = steering(0.3)
+    before = model.saturations.copy()
+    candidates = []
+    for amplitude in range(300, 1450):
+        samples = [quantize(amplitude * direction)]
+        matrix = model.covariance(samples)
+        shift, start = model.shift_and_start(matrix)
+        _, trace = model.power_iterate(model.narrow_matrix(matrix, shift), start, 8)
+        reached = {table_index(debug["S"]) for _, debug in trace if debug["S"]}
+        candidates.append((samples, reached))
+    model.saturations.clear()
+    model.saturations.update(before)
+
+    missing = set(range(len(model.SEEDS))) - table_reached
+    chosen = []
+    while missing:
+        samples, reached = max(candidates, key=lambda candidate: len(candidate[1] & missing))
+        assert reached & missing, f"no amplitude reaches table entries {sorted(missing)}"
+        chosen.append(samples)
+        missing -= reached
+    if len(chosen) % 2:
+        chosen.append(chosen[-1])
+
+    assert len(chosen) // 2 == SWEEP_CASES, f"{len(chosen) // 2} sweep cases, the bench runs {SWEEP_CASES}"
+    for number in range(SWEEP_CASES):
+        codebooks = [random_codebook(rng) for _ in range(model.CHAINS)]
+        snapshots = join(chosen[2 * number], chosen[2 * number + 1])
+        write_case(out, f"seed_sweep{number}", stream(snapshots), 8, codebooks)
+    assert table_reached == set(range(len(model.SEEDS)))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", type=pathlib.Path, default=CASES_DIR)
@@ -332,6 +385,7 @@ def main():
     case_phase_wrap(out)
     case_full_scale(out)
     case_framing(out)
+    case_seed_sweep(out)
 
     hit = sorted(model.saturations.items())
     print("saturation sites hit: " + ", ".join(f"{site} {count}" for site, count in hit))
