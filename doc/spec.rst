@@ -814,7 +814,8 @@ The 16 clock gates of the snapshot receiver sit on a short tree ahead of
 their registers. The constraints are read again once the tree is built, so
 that the port budgets count from the tree's mean arrival.
 
-The figures of the sign-off run of the frozen RTL (X3) are listed below.
+The figures of the sign-off run X6 on run R4 are listed below, as means over
+the registers on the ports' paths.
 
 .. list-table::
    :header-rows: 1
@@ -824,17 +825,17 @@ The figures of the sign-off run of the frozen RTL (X3) are listed below.
      - SS
      - TT
      - FF
-   * - Mean arrival of ``clk`` at its registers
-     - 294 ps
+   * - Mean arrival of ``clk`` at its port registers
+     - 295 ps
      - 219 ps
      - 176 ps
-   * - Mean arrival of ``cfg_clk`` at its registers
-     - 94 ps
-     - 69 ps
-     - 54 ps
+   * - Mean arrival of ``cfg_clk`` at its port registers
+     - 101 ps
+     - 74 ps
+     - 60 ps
 
-The skew of ``clk`` between related registers is 41 ps, the skew at the port
-registers 10.0 ps, and the worst clock-pin slew at TT 53.5 ps.
+The skew at the port registers of ``clk`` is 12.6 ps at SS, and the worst
+clock-pin slew at TT is 45.0 ps.
 
 Floorplan
 =========
@@ -991,8 +992,8 @@ pins, so the drop in the chip's own grid comes on top of it. At the typical
 corner's 0.7 V this is 14 mV on VDD and 14 mV on VSS. The analysis assumes
 3 mW for each bank and 4 mW for each codebook, 20 mW for the six macros,
 which is 28.6 mA at 0.7 V. The standard cells add the power of the workload
-run. In run X3 the workload gave 87.2 mW at TT and the drop was 1.42%
-(9.9 mV), with the grid fed at its M9 pins.
+run. In run X6 the workload gave 87.7 mW at TT and the drop was 1.42%
+(10.0 mV), with the grid fed at its M9 pins.
 
 Timing plan
 ===========
@@ -1221,21 +1222,21 @@ The figures measured so far against these targets are listed below.
    * - Register access latency
      - 5 to 6 ``cfg_clk`` cycles
      - Bench run regs
-   * - Cells, frozen RTL
-     - 102,232
-     - Synthesis of run P5
-   * - Utilization at the floorplan, frozen RTL
-     - 53.05%
-     - Run P5
+   * - Cells, synthesized
+     - 102,686
+     - Sign-off run X6
+   * - Utilization at the floorplan
+     - 53.25%
+     - Run R4
    * - Setup and hold slack, worst corner, ``func``
-     - +6.9 ps, -0.8 ps
-     - Sign-off run X3
+     - +7.3 ps, +5.8 ps
+     - Sign-off run X6
    * - Power, workload at TT
-     - 87.2 mW
-     - Sign-off run X3
+     - 87.7 mW
+     - Sign-off run X6
    * - Static IR drop
      - 1.42%
-     - Sign-off run X3
+     - Sign-off run X6
 
 Stage slack, fanout and the Vt share are reported by the own checks
 stage_slack, fanout and vt_mix. Their latest figures, and the placed cell

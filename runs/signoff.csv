@@ -1,16 +1,16 @@
 name,figure,value
-beam_refine,bench_report_cycles,4661
+beam_refine,bench_report_cycles,4663
 beam_refine,bench_snapshot_cycles,128
-beam_refine,cell_area_um2,15600.9
+beam_refine,cell_area_um2,15663.9
 beam_refine,core_area_um2,35278.9
 beam_refine,die_area_um2,36279.7
 beam_refine,excepted_endpoints,348
 beam_refine,exceptions,17
-beam_refine,hold_slack_ns,-0.000758
+beam_refine,hold_slack_ns,0.005768
 beam_refine,max_delays_ns,14.941
 beam_refine,period_ns,0.941
-beam_refine,power_mw,87.2445
-beam_refine,setup_slack_ns,0.006872
-beam_refine,synth_cells,102226
-beam_refine,timed_endpoints,63676
-beam_refine,wire_length_um,518206
+beam_refine,power_mw,87.6907
+beam_refine,setup_slack_ns,0.00733
+beam_refine,synth_cells,102686
+beam_refine,timed_endpoints,64316
+beam_refine,wire_length_um,517407
