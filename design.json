@@ -60,7 +60,7 @@
       "+test=workload",
       "+test=cases +cases=zero,rank_one,equal_diag,antiphase,equal_gain +rewrite=rank_one",
       "+test=cases +cases=search_tie,phase_wrap,full_scale,framing +gaps=30 +seed=3",
-      "+test=cases +cases=seed_sweep0,seed_sweep1,seed_sweep2,seed_sweep3,seed_sweep4,seed_sweep5,seed_sweep6,seed_sweep7,seed_sweep8",
+      "+test=cases +cases=seed_sweep0,seed_sweep1,seed_sweep2,seed_sweep3,seed_sweep4,seed_sweep5,seed_sweep6,seed_sweep7,seed_sweep8,seed_carry0,seed_carry1,seed_carry2,seed_carry3",
       "+test=regs +seed=1",
       "+test=framing +seed=2",
       "+test=reset_stream +seed=4",

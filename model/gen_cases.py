@@ -4,6 +4,7 @@
 # -----------------------------------------------------------------------------
 
 import argparse
+import bisect
 import pathlib
 import sys
 
@@ -15,6 +16,7 @@ CASES_DIR   = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
 FULL_SCALE  = (-2048, 2047)
 RESULTS     = 2
 SWEEP_CASES = 9
+CARRY_CASES = 4
 
 
 # -----------------------------------------------------------------------------
@@ -366,6 +368,142 @@ def case_seed_sweep(out):
         snapshots = join(chosen[2 * number], chosen[2 * number + 1])
         write_case(out, f"seed_sweep{number}", stream(snapshots), 8, codebooks)
     assert table_reached == set(range(len(model.SEEDS)))
+    return codebooks
+
+
+# A rounding carry of the mantissa reads the next seed entry. At most entry
+# boundaries the two Newton steps give the same root from either entry, so
+# the cases carry into those where they don't, and into the table's upper
+# half, where the index takes one bit less of the mantissa.
+def carry_entries():
+    entries = []
+    for index in range(1, len(model.SEEDS)):
+        boundary = boundary_mantissa(index)
+        below = model.SEEDS.copy()
+        below[index] = below[index - 1]
+        if model.rsqrt_newton(boundary) != newton_with(below, boundary):
+            entries.append(index)
+    return entries + [len(model.SEEDS) // 2]
+
+
+def boundary_mantissa(index):
+    half = len(model.SEEDS) // 2
+    if index >= half:
+        return (1 << (model.M_BITS - 1)) | ((index - half) << (model.M_BITS - 6))
+    return (1 << (model.M_BITS - 2)) | (index << (model.M_BITS - 7))
+
+
+def newton_with(table, mantissa):
+    saved = model.SEEDS.copy()
+    model.SEEDS[:] = table
+    try:
+        return model.rsqrt_newton(mantissa)
+    finally:
+        model.SEEDS[:] = saved
+
+
+def element_square(samples, shift, i):
+    column = [model.cmul_conj(x[0], x[i]) for x in samples]
+    entry = (model.narrow(sum(c[0] for c in column), shift),
+             model.narrow(sum(c[1] for c in column), shift))
+    y = model.cmul(entry, (model.VECTOR_ONE, 0))
+    return sum(model.sat_s(model.rne(part, model.Y_SHIFT), model.T_BITS) ** 2 for part in y)
+
+
+def first_total(samples):
+    # sum of squares of the first iteration, with element 0 as the start
+    shift = sum(x[0][0] ** 2 + x[0][1] ** 2 for x in samples).bit_length() - 15
+    return sum(element_square(samples, shift, i) for i in range(model.ELEMENTS))
+
+
+def carry_attempt(rng, index):
+    # Element 0 is the start element at full scale in every snapshot. Elements
+    # 1 to 13 take most of the remaining sum, and elements 14 and 15, in the
+    # first snapshot only, bring the total into the half step below the
+    # entry's boundary, which rounds up onto it.
+    snapshots = model.MAX_SNAPSHOTS // 4
+    boundary = boundary_mantissa(index)
+    exponent = 19
+    low = (2 * boundary - 1) << (2 * exponent - model.M_BITS - 1)
+    high = boundary << (2 * exponent - model.M_BITS)
+
+    samples = [[(2047, 0)] + [(0, 0)] * (model.ELEMENTS - 1) for _ in range(snapshots)]
+    wanted = (low + high) // 2 - first_total(samples)
+    direction = rng.normal(size=13) + 1j * rng.normal(size=13)
+    sums = direction * numpy.sqrt(wanted / 64) / numpy.linalg.norm(direction)
+    for j, value in enumerate(sums, start=1):
+        parts = value / snapshots + (rng.normal(size=snapshots) + 1j * rng.normal(size=snapshots)) * 20
+        parts[-1] += value - parts.sum()
+        for n, part in enumerate(quantize(parts)):
+            samples[n][j] = part
+
+    # The rounded sums miss by more than the fine elements reach, so one
+    # coarse element is moved, the one that lands closest.
+    shift = (snapshots * 2047 ** 2).bit_length() - 15
+    target = (low + high) // 2 - 1000000
+    settings = []
+    for j in range(1, 14):
+        last = samples[-1][j]
+        others = first_total(samples) - element_square(samples, shift, j)
+        for step in range(-300, 301):
+            samples[-1][j] = (last[0] + step, last[1])
+            settings.append((abs(others + element_square(samples, shift, j) - target), j, samples[-1][j]))
+        samples[-1][j] = last
+    _, j, value = min(settings)
+    samples[-1][j] = value
+
+    base = first_total(samples)
+    fine = {}
+    for real in range(-120, 121):
+        for imag in range(-120, 121):
+            samples[0][14] = (real, imag)
+            fine.setdefault(element_square(samples, shift, 14), (real, imag))
+    squares = sorted(fine)
+    for first in sorted(squares, key=lambda square: abs(2 * square - (low - base))):
+        place = bisect.bisect_left(squares, low - base - first)
+        if place < len(squares) and base + first + squares[place] < high:
+            samples[0][14] = fine[first]
+            samples[0][15] = fine[squares[place]]
+            break
+    total = first_total(samples)
+    assert low <= total < high, f"no fine setting carries into seed entry {index}"
+    return samples
+
+
+def with_entry_below(index, action):
+    saved = model.SEEDS.copy()
+    model.SEEDS[index] = model.SEEDS[index - 1]
+    try:
+        return action()
+    finally:
+        model.SEEDS[:] = saved
+
+
+def carry_chain(rng, index, codebook):
+    # Where the two entries give different roots, a draw is kept only if the
+    # chain's result also differs, so that the bench sees which was read.
+    half = len(model.SEEDS) // 2
+    for _ in range(50):
+        samples = carry_attempt(rng, index)
+        result = model.refine_chain(samples, 1, codebook)
+        other = with_entry_below(index, lambda: model.refine_chain(samples, 1, codebook))
+        if index == half or (other["index"], other["gain"], other["phases"]) != \
+                (result["index"], result["gain"], result["phases"]):
+            return samples
+    raise AssertionError(f"no draw shows seed entry {index} in the result")
+
+
+def case_seed_carry(out, codebooks):
+    rng = numpy.random.default_rng(15)
+    entries = carry_entries()
+    assert len(entries) == 2 * CARRY_CASES, f"{len(entries)} carry entries, the bench runs {2 * CARRY_CASES}"
+    for number in range(CARRY_CASES):
+        pair = entries[2 * number:2 * number + 2]
+        chains = [carry_chain(rng, index, codebook) for index, codebook in zip(pair, codebooks)]
+        _, _, results = write_case(out, f"seed_carry{number}", stream(join(*chains)), 1, codebooks)
+        for r, index in zip(results, pair):
+            debug = r["trace"][0][1]
+            assert r["start"] == 0 and debug["idx"] == index and table_index(debug["S"]) == index - 1
 
 
 def main():
@@ -385,7 +523,7 @@ def main():
     case_phase_wrap(out)
     case_full_scale(out)
     case_framing(out)
-    case_seed_sweep(out)
+    case_seed_carry(out, case_seed_sweep(out))
 
     hit = sorted(model.saturations.items())
     print("saturation sites hit: " + ", ".join(f"{site} {count}" for site, count in hit))

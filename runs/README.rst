@@ -254,6 +254,15 @@ that the stage does not give. Each run has a record in this folder.
      - 0
      - 19,597
      - ``r4_route.rst``
+   * - M3
+     - mutants, seed carry cases
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``m1_mutants.rst``
 
 Area is cells and macros. P1 holds ideal clocks and placement parasitics, and
 its hold figure is before hold repair. C1, C2 and C3 hold propagated clocks

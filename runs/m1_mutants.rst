@@ -53,3 +53,73 @@ neither of which a covariance matrix of this form seems to reach, and 15
 needs a rounding carry into the next seed index that the two Newton steps
 then largely remove; none of the three was proved unreachable. Control
 mutant 109 still survives.
+
+M3: rounding carry into the seed table
+======================================
+
+After the seed-table cases of R4's bench, the draw's survivors were 15, 29 and
+30, and 109 in control logic. M3 is the check at the commit that adds the
+cases ``seed_carry0`` to ``seed_carry3``, run with coverage alone
+(``--only coverage,mutants``)::
+
+    PASS  mutants      2 of 2 items passed, 258 s
+            note: survivor 29 (all): rtl/normalizer.sv:813: '!(&q[PRODUCT_W-V_SHIFT-2:VECTOR_W-1])' stuck at 0, in the logic of u_normalizer.g_round[1].low
+            note: survivor 30 (all): rtl/normalizer.sv:342: bit 1 of a constant inverted in 'lz_any[k-1][2*i+1] ? ...', in the logic of u_normalizer.lz_count (Yosys's $mux, pin B, bit 1 of 2)
+            note: survivor 109 (control): rtl/mac_lane.sv:623: g_lane[2].u_lane.stage6_cov[1] stuck at 1
+
+Mutant 15 clears bit 5 of the seed table's next column, which the normalizer
+reads only when the rounding of the mantissa carries into the next index. The
+other cases reach that column by chance, at entries where the two Newton
+steps return the same root from either entry. The new cases put each chain's
+first sum of squares in the half step below an entry's boundary, so that the
+rounding carries onto it. The entries are those at which the entry below gives
+another root (7, 9, 13, 14, 27, 31 and 37), and 32, the first of the upper
+half. The generator keeps a draw only if the chain's result differs when the
+entry is replaced by the one below, and asserts the carry in the model's
+trace. The bench then fails under mutant 15::
+
+    BENCH FAIL result mismatch in case seed_carry1: expected chain 1 index 166
+    gain 0x297cfd ..., got chain 1 index 166 gain 0x297d31 ...
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - M2 and X6
+     - M3
+   * - Mutants caught, all modules
+     - 27 of 30
+     - 28 of 30
+   * - Mutants caught, control logic
+     - 19 of 20
+     - 19 of 20
+   * - Lines, branches covered
+     - 99.6%, 99.2%
+     - 99.6%, 99.2%
+
+The three survivors left were studied by reasoning about the design. No tool
+proof was made for any of them, and no test was found that could catch them.
+
+* Mutant 30 changes the leading-zero count only for a sum of squares with its
+  leading one in bits 48 to 51. Each narrowed entry is at most 32,768 in both
+  parts, so a row's magnitudes add up to at most 2\ :sup:`19.5`, which bounds
+  the norm of the Hermitian matrix. The vector's norm is about 2\ :sup:`15`,
+  so the lane results have a norm of at most about 2\ :sup:`34.5`, and the
+  sum of squares after the 12-bit shift stays below 2\ :sup:`46`. The same
+  bound keeps every t below 2\ :sup:`23`, which is why the saturation of the
+  t narrowing (normalizer lines 86 to 89) is never reached.
+* Mutant 29 removes the negative saturation of the scaled element. It shows
+  only for a scaled value below -32,768.5, which needs one negative real part
+  to hold all but about 3 x 10\ :sup:`-5` of the sum of squares while the root
+  is rounded up. The start element is the largest after the first iteration,
+  and it stays positive and real in every iteration. A vector concentrated on
+  another element needs the two largest eigenvalues to lie within about that
+  fraction of each other, and 16 iterations then do not concentrate it. The
+  case ``antiphase`` reaches -0.75 and no case reaches the limit.
+* Mutant 109 makes byte 1 of lane 2's bank write data load in every cycle
+  instead of with each covariance write. The write enable and the diagonal
+  strobe come from the unmutated copy, and in every cycle that either is high
+  the byte holds the value it has without the mutant. Only the bank's data
+  pins change while the write is off, so no output can differ. The check
+  sets such a mutant aside when its analysis of the RAM's pins finishes,
+  which it did not on this design.
