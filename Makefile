@@ -54,8 +54,13 @@ docs:
 # Sign-off
 # -----------------------------------------------------------------------------
 
+# The own checks run even when the sign-off run fails, so that one call
+# reports every miss.
 signoff: final
-	$(SIGNOFF) run $(SIGNOFF_CFG) -j $(THREADS)
+	status=0; \
+	$(SIGNOFF) run $(SIGNOFF_CFG) -j $(THREADS) || status=1; \
+	$(MAKE) checks check-routed || status=1; \
+	exit $$status
 
 # -----------------------------------------------------------------------------
 # Layout picture

@@ -123,3 +123,12 @@ proof was made for any of them, and no test was found that could catch them.
   pins change while the write is off, so no output can differ. The check
   sets such a mutant aside when its analysis of the RAM's pins finishes,
   which it did not on this design.
+
+X7 is the whole sign-off run of R4 at the same commit. It ended in
+``SIGNOFF PASS`` (29 passed, 5 not applicable) with the same three survivors.
+Its figures equal X6's except the share of mutants caught (93.3% against
+90.0%) and the bench's simulation time (34.6 s against 46.8 s)::
+
+    PASS  mutants      2 of 2 items passed, 1321 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS beam_refine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
