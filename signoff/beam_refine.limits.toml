@@ -72,3 +72,10 @@ max    = 128
 [[goal]]
 figure = "bench_report_cycles"
 max    = 6000
+
+# Outline frozen at RTL freeze: 3:2 at 53% starting utilization
+# (die 233.28 x 155.52 um)
+
+[[goal]]
+figure = "die_area_um2"
+max    = 36280
