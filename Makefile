@@ -12,7 +12,7 @@ NUM_CORES    ?= $(THREADS)
 include flow/flow.mk
 include checks/checks.mk
 
-.PHONY: test ci function flow-ci early cases model-check docs signoff picture
+.PHONY: test ci function flow-ci early cases model-check docs signoff clock-latency picture
 
 # -----------------------------------------------------------------------------
 # Continuous integration
@@ -61,6 +61,21 @@ signoff: final
 	$(SIGNOFF) run $(SIGNOFF_CFG) -j $(THREADS) || status=1; \
 	$(MAKE) checks check-routed || status=1; \
 	exit $$status
+
+# -----------------------------------------------------------------------------
+# Clock insertion delay
+# -----------------------------------------------------------------------------
+
+# From the layout and the parasitics of the last sign-off run, one corner per
+# session
+LATENCY_FROM ?= build/signoff/beam_refine
+
+clock-latency:
+	for corner in SS TT FF; do \
+	  LATENCY_DB=$(LATENCY_FROM)/layout/final.odb LATENCY_SPEF=$(LATENCY_FROM)/parasitics/$$corner.spef \
+	  LATENCY_CORNER=$$corner FLOW_HOME=$(FLOW_HOME) \
+	    $(OPENROAD) -no_init -threads $(THREADS) -exit flow/clock_latency.tcl || exit 1; \
+	done
 
 # -----------------------------------------------------------------------------
 # Layout picture
