@@ -1,0 +1,870 @@
+=============================================
+Beam refinement engine integration notes
+=============================================
+
+.. sectnum::
+   :suffix: .
+
+The beam refinement engine (``beam_refine``) is delivered to chip integration
+as one flat ASAP7 hard macro of 233.28 x 155.52 um. The snapshot stream from
+the channel estimator enters on its west edge. The results and the register
+port are on its east edge, and the clocks, resets and scan pins on its south
+edge. Signals are routed on M1 to M7 inside the block, and its supply
+pins are straps on M9. One third of the M7 tracks over the block is left free
+for the top level. The ports and their behaviour are specified in *Beam
+refinement engine interface*, and the design in *Beam refinement engine
+specification*.
+
+Every measured figure names the run that gave it. The runs are listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Run
+     - Content
+   * - R4
+     - Routed database of the whole flow at commit 5f6e52e
+   * - X7
+     - Whole sign-off run on R4 at commit 0e25b06, in both modes and at the
+       three corners, ended in ``SIGNOFF PASS``
+   * - L1
+     - Clock insertion delay measured on R4 with the parasitics of X7
+       (section 5)
+
+Views
+=====
+
+The hand-off views are written by ``make views`` from the routed database
+that was signed off. They are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - View
+     - Content
+   * - Layout (GDS)
+     - The whole block. The six SRAM instances refer to cells without
+       layout, because the kit's SRAM views are abstracts only.
+   * - Abstract (LEF)
+     - Outline, signal pins on M4 and M5, supply pins on M9, and
+       obstructions over the layers that the block uses. The M7 stripes of
+       section 3 are left open for the top level's router.
+   * - Timing models (Liberty)
+     - One model at SS (0.63 V, 100 C) and one at FF (0.77 V, 0 C). Each
+       corner is written in an OpenROAD session of its own, because with
+       both corners loaded the fast model takes the slow clock-to-output
+       delays. The models carry the clock
+       tree's insertion delay with a source latency of 0. They are written
+       from the functional constraints without the input driving cell,
+       whose delay the top counts itself.
+   * - Netlist for timing
+     - Verilog of the routed block, without supply pins and without
+       physical cells
+   * - Netlist for LVS
+     - Verilog of the routed block with its supply pins and its physical
+       cells (taps, fill and decaps)
+   * - Parasitics (SPEF)
+     - The extraction of the sign-off run. The kit has one set of
+       extraction rules, so the same parasitics serve every corner.
+   * - Constraints (SDC)
+     - The ``func`` and ``shift`` modes as signed off. They take the clock's
+       mean arrival at the registers from the helper of the installed
+       sign-off command, so they are read where that command is installed.
+   * - Stage-slack report
+     - Worst setup slack of each pipeline stage, from the own check
+       stage_slack
+   * - Fanout report
+     - Loads of the lane-operand and enable registers, from the own check
+       fanout
+
+Outline and pins
+================
+
+Outline
+-------
+
+The outline was frozen at RTL freeze. Its figures, read from the R4 database,
+are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - Quantity
+     - Value
+     - Run
+   * - Die
+     - 233.28 x 155.52 um, 36,279.7 um\ :sup:`2`
+     - R4, X7
+   * - Core
+     - 230.04 x 153.36 um, 568 rows of 4,260 sites
+     - R4, X7
+   * - Core origin from the die's south-west corner
+     - 1.62 um, 1.08 um
+     - R4
+   * - Die area limit, the specification's
+     - 36,280 um\ :sup:`2`
+     -
+
+Pins
+----
+
+Every signal pin lies on the die edge. The pins on the west and east edges
+are M4 rectangles 0.024 um wide that reach 0.192 um into the die, on the M4
+track grid. The pins on the south edge are M5 rectangles 0.024 um wide that
+reach 0.192 um into the die, on the M5 track grid. The north edge has no
+pin. Positions are pin centres,
+measured from the die's south-west corner, and were read from the R4
+database.
+
+The west edge holds the snapshot stream, listed below from south to north. A
+bus is placed with its lowest bit first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 16 16 16
+
+   * - Pins
+     - Layer
+     - Pitch (um)
+     - First y (um)
+     - Last y (um)
+   * - ``s_axis_tdata[0]`` to ``s_axis_tdata[47]``
+     - M4
+     - 0.384
+     - 58.956
+     - 77.004
+   * - ``s_axis_tvalid``
+     - M4
+     - 0.384
+     - 77.388
+     - 77.388
+   * - ``s_axis_tlast``
+     - M4
+     - 0.384
+     - 77.772
+     - 77.772
+   * - ``s_axis_tready``
+     - M4
+     - 0.384
+     - 78.156
+     - 78.156
+   * - ``s_axis_tdata[48]`` to ``s_axis_tdata[95]``
+     - M4
+     - 0.384
+     - 78.540
+     - 96.588
+
+The east edge holds the register port in its south half and the results in
+its north half, listed below from south to north.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 16 16 16
+
+   * - Pins
+     - Layer
+     - Pitch (um)
+     - First y (um)
+     - Last y (um)
+   * - ``reg_req``
+     - M4
+     - 0.576
+     - 16.428
+     - 16.428
+   * - ``reg_write``
+     - M4
+     - 0.576
+     - 17.004
+     - 17.004
+   * - ``reg_ack``
+     - M4
+     - 0.576
+     - 17.580
+     - 17.580
+   * - ``reg_addr[0]`` to ``reg_addr[11]``
+     - M4
+     - 0.576
+     - 18.156
+     - 24.492
+   * - ``reg_wdata[0]`` to ``reg_wdata[31]``
+     - M4
+     - 0.576
+     - 25.068
+     - 42.924
+   * - ``reg_rdata[0]`` to ``reg_rdata[31]``
+     - M4
+     - 0.576
+     - 43.500
+     - 61.356
+   * - ``res_valid``
+     - M4
+     - 0.384
+     - 88.764
+     - 88.764
+   * - ``res_chain``
+     - M4
+     - 0.384
+     - 89.148
+     - 89.148
+   * - ``res_index[0]`` to ``res_index[7]``
+     - M4
+     - 0.384
+     - 89.532
+     - 92.220
+   * - ``res_gain[0]`` to ``res_gain[23]``
+     - M4
+     - 0.384
+     - 92.604
+     - 101.436
+   * - ``res_phase[0]`` to ``res_phase[95]``
+     - M4
+     - 0.384
+     - 101.820
+     - 138.300
+
+The south edge holds 22 pins on M5, listed below from west to east. The
+clocks and resets of ``clk`` sit near the middle, those of ``cfg_clk`` near
+the east end, and each chain's scan pins under the slice of the core that the
+chain covers (section 8).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 30 20
+
+   * - Pin
+     - x (um)
+     - Pin
+     - x (um)
+   * - ``scan_in[1]``
+     - 5.964
+     - ``scan_in[5]``
+     - 121.644
+   * - ``scan_out[1]``
+     - 26.220
+     - ``scan_out[5]``
+     - 141.900
+   * - ``scan_in[2]``
+     - 34.860
+     - ``scan_in[6]``
+     - 150.540
+   * - ``scan_out[2]``
+     - 55.116
+     - ``scan_out[6]``
+     - 170.796
+   * - ``scan_in[3]``
+     - 63.804
+     - ``scan_in[7]``
+     - 179.484
+   * - ``scan_out[3]``
+     - 84.060
+     - ``scan_out[7]``
+     - 199.740
+   * - ``scan_in[4]``
+     - 92.700
+     - ``cfg_clk``
+     - 213.276
+   * - ``test_mode``
+     - 112.044
+     - ``cfg_rst_n``
+     - 215.580
+   * - ``scan_out[4]``
+     - 112.956
+     - ``scan_in[0]``
+     - 220.140
+   * - ``scan_en``
+     - 114.348
+     - ``scan_out[0]``
+     - 224.748
+   * - ``clk``
+     - 116.652
+     -
+     -
+   * - ``rst_n``
+     - 118.956
+     -
+     -
+
+Halos and keep-out
+------------------
+
+Each SRAM has a halo of 1.08 um on every side, in which no standard-cell row
+lies. The macros' own grid of M5 straps extends over the halo. These halos
+are inside the block and need nothing from the top.
+
+The block keeps its standard cells inside the core, 1.62 um from its east and
+west edges and 1.08 um from its north and south edges. That band holds only
+the pins and the ends of the block's supply grid. The top places no cell and
+no wire inside the die, apart from its routes in the M7 stripes of section 3
+and its supply connections above M9 (section 4). The block was checked for
+DRC inside its die only (X7), so the spacing between the block and any cell
+that the top places against its edge is checked at the top level.
+
+M7 reservation
+==============
+
+M7 is vertical, with a track pitch of 0.064 um and the first track at
+x = 0.016 um, which gives 3,645 tracks across the die. The top level owns 32
+of every 96 tracks over the whole block for its baseband-to-front-end buses.
+The floorplan script writes these stripes as M7 routing obstructions over the
+full height of the die, and the abstract leaves them open. The pattern in the
+R4 database is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Quantity
+     - Value
+   * - Direction
+     - Vertical, from y = 0 to y = 155.52 um
+   * - Stripe width
+     - 32 tracks, 2.016 um from edge to edge of the outer wires
+   * - Period
+     - 96 tracks, 6.144 um
+   * - Stripe *n*, *n* = 0 to 37
+     - Tracks 62 + 96\ *n* to 93 + 96\ *n*, x from 3.968 + 6.144\ *n* to
+       5.984 + 6.144\ *n* um
+   * - Last stripe, *n* = 37
+     - Tracks 3,614 to 3,644, cut at the east edge, x from 231.296 to
+       233.248 um
+   * - Reserved tracks
+     - 1,215 of 3,645 (33.3%) in 38 stripes
+
+The 64-track bands between the stripes, and the 62 tracks west of the first
+stripe, belong to the block. Each band between two stripes carries one M7
+supply strap of the block, 0.288 um wide, with VSS and VDD in alternate
+bands, and the block's own M7 signal wires. After routing, no wire of the
+block lies in a stripe (own floorplan check on R4). A top-level wire in a
+stripe connects to nothing in the block.
+
+Power pins
+==========
+
+The block's supply pins are vertical straps on M9, which run over the core
+from y = 1.071 um to y = 154.449 um. They are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 12 12 16 40
+
+   * - Net
+     - Layer
+     - Width
+     - Straps
+     - Pitch
+     - Centres
+   * - VSS
+     - M9
+     - 1.6 um
+     - 23
+     - 10 um
+     - x = 3.62 + 10\ *k* um, *k* = 0 to 22
+   * - VDD
+     - M9
+     - 1.6 um
+     - 23
+     - 10 um
+     - x = 8.62 + 10\ *k* um, *k* = 0 to 22
+
+The straps alternate between VSS and VDD every 5 um. Below them the block's
+grid has horizontal M8 straps at the same pitch, M7 straps in the free bands, M5 and M6
+straps and M1 and M2 rails. The SRAMs' M4 supply pins are joined by M5
+straps over each macro.
+
+Every strap is a pin, and the chip grid must join each of them. In ASAP7 the
+layer above M9 is Pad, which is horizontal, so the chip grid crosses the
+block with Pad straps and drops V9 arrays onto each M9 strap where they
+cross. The sign-off drop analysis took all 46 straps as ideal supplies, so a
+strap that the chip grid leaves unconnected raises the drop above the figures
+below.
+
+The specification limits the static IR drop to 2% on each rail, which is
+14 mV at the typical 0.7 V. The limit is counted from the block's M9 pins, so
+the drop in the chip grid up to those pins adds to it, and the chip's budget
+must leave the block its share. The measured drops are listed below. They
+were taken at TT with the standard cells at the power of the bench's workload
+run and the SRAMs at the specification's assumed 3 mW per bank and 4 mW per
+codebook, so they are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 25 25 20 15
+
+   * - Rail
+     - Drop
+     - Limit
+     - Worst at
+     - Run
+   * - VSS
+     - 1.42% (9.95 mV)
+     - 2% (14 mV)
+     - bank 0
+     - X7
+   * - VDD
+     - 1.41% (9.88 mV)
+     - 2% (14 mV)
+     - bank 0
+     - X7
+
+Clock insertion delay
+=====================
+
+The insertion delay of each clock, from its pin to the clock pins of the
+registers and of the SRAMs, is given below for balancing at the top level.
+Run L1 measured it with OpenSTA on the R4 database as the sign-off run X7
+exported it, with X7's extracted parasitics and the functional constraints,
+and with the clock tree marked built so that the constraints count from the
+mean arrival as in sign-off. Each corner was loaded in an OpenROAD session of
+its own, because with several corners loaded the fast corner reports the slow
+latencies.
+
+Each clock pin is driven by ``BUFx2_ASAP7_75t_L``, as in the constraints, and
+the source latency is 0. The on-chip-variation derates of the constraints are
+taken out, so the figures are nominal and the top applies its own derates.
+The minimum is the earliest arrival of the rising edge over the pins of a
+row, and the maximum the latest. The SRAM rows cover the clock pins of both
+codebooks and the read and write clocks of the four banks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 10 10 14 14 14 10
+
+   * - Clock
+     - Sinks
+     - Pins
+     - Corner
+     - Min (ps)
+     - Max (ps)
+     - Mean (ps)
+     - Run
+   * - ``clk``
+     - registers
+     - 15,557
+     - SS
+     - 271.5
+     - 315.9
+     - 294.8
+     - L1
+   * - ``clk``
+     - registers
+     - 15,557
+     - TT
+     - 200.6
+     - 234.8
+     - 218.9
+     - L1
+   * - ``clk``
+     - registers
+     - 15,557
+     - FF
+     - 160.3
+     - 189.4
+     - 175.8
+     - L1
+   * - ``clk``
+     - SRAMs
+     - 10
+     - SS
+     - 294.4
+     - 324.8
+     - 310.9
+     - L1
+   * - ``clk``
+     - SRAMs
+     - 10
+     - TT
+     - 219.2
+     - 244.4
+     - 233.0
+     - L1
+   * - ``clk``
+     - SRAMs
+     - 10
+     - FF
+     - 176.4
+     - 198.9
+     - 188.9
+     - L1
+   * - ``cfg_clk``
+     - registers
+     - 130
+     - SS
+     - 91.4
+     - 107.7
+     - 100.8
+     - L1
+   * - ``cfg_clk``
+     - registers
+     - 130
+     - TT
+     - 66.1
+     - 80.3
+     - 74.3
+     - L1
+   * - ``cfg_clk``
+     - registers
+     - 130
+     - FF
+     - 51.8
+     - 65.1
+     - 59.7
+     - L1
+
+The SRAM pins load the tree through the typical-only SRAM views, so the
+figures to the SRAM pins are estimates. The mean over the registers of each
+clock agrees within 0.5 ps with the mean arrival that X7 reports with the
+derates in place. ``make clock-latency`` measures the figures again from the
+layout and parasitics of the last sign-off run, with
+``flow/clock_latency.tcl``, one corner per session.
+
+Port budgets
+============
+
+The clocks of the two modes are listed below. Both clock pins carry one
+10 ns test clock in ``shift``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Clock
+     - ``func`` period
+     - Uncertainty, setup / hold
+     - ``shift`` period
+   * - ``clk``
+     - 941 ps
+     - 30 / 8 ps
+     - 10 ns
+   * - ``cfg_clk``
+     - 4.0 ns
+     - 120 / 8 ps (30 / 8 ps in ``shift``)
+     - 10 ns
+
+The block was closed to the port budgets listed below. The functional
+budgets of the stream, the results and the register port are the
+specification's, held in the locked limits. Those of the scan ports in
+``func`` and of every port in ``shift`` come from the block's sign-off
+configuration. The constraints of each mode apply them. A delay is the time that the top takes outside the block, counted
+from the clock's mean arrival at the block's registers, and the minimum of
+every delay is 0. Every input, the clock pins included, is driven by
+``BUFx2_ASAP7_75t_L``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 11 9 14 14 10 12
+
+   * - Ports
+     - Clock
+     - Mode
+     - Input delay
+     - Output delay
+     - Load
+     - Inside
+   * - ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tlast``
+     - ``clk``
+     - ``func``
+     - 380 ps
+     -
+     -
+     - 531 ps
+   * - ``s_axis_tready``
+     - ``clk``
+     - ``func``
+     -
+     - 380 ps
+     - 4 fF
+     - 531 ps
+   * - ``res_*``
+     - ``clk``
+     - ``func``
+     -
+     - 520 ps
+     - 10 fF
+     - 391 ps
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
+     - ``cfg_clk``
+     - ``func``
+     - 2.0 ns
+     -
+     -
+     - 1.88 ns
+   * - ``reg_ack``, ``reg_rdata``
+     - ``cfg_clk``
+     - ``func``
+     -
+     - 2.0 ns
+     - 4 fF
+     - 1.88 ns
+   * - ``scan_in[7:1]``, ``scan_out[7:1]``
+     - ``clk``
+     - ``func``
+     - 380 ps
+     - 380 ps
+     - 4 fF
+     - 531 ps
+   * - ``scan_in[0]``, ``scan_out[0]``
+     - ``cfg_clk``
+     - ``func``
+     - 2.0 ns
+     - 2.0 ns
+     - 4 fF
+     - 1.88 ns
+   * - Every port
+     - both
+     - ``shift``
+     - 2.0 ns
+     - 2.0 ns
+     - as ``func``
+     - 7.97 ns
+
+The last column is the time left inside the block, which is the period less
+the delay and the setup uncertainty. The scan ports are also timed in
+``func``, so that the flow repairs their hold. ``scan_en`` and ``test_mode``
+are held constant in each mode, at 0 in ``func`` and at 1 in ``shift``. The
+reset pins ``rst_n`` and ``cfg_rst_n`` are asynchronous. Inside the block the wire
+from each to the first stage of its synchronizer is bounded to one period of
+its clock and has no hold check, so the top gives them no timing relation to
+either clock.
+
+The reference of the budgets, the clock's mean arrival at the registers, and
+the spread of the port registers about it are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 24 30 18
+
+   * - Clock
+     - Corner
+     - Mean arrival
+     - Port registers, furthest from the mean
+     - Run
+   * - ``clk``
+     - SS
+     - 295.1 ps
+     - 12.6 ps (243 registers)
+     - X7
+   * - ``clk``
+     - TT
+     - 219.1 ps
+     - 9.9 ps
+     - X7
+   * - ``clk``
+     - FF
+     - 175.9 ps
+     - 8.5 ps
+     - X7
+   * - ``cfg_clk``
+     - SS
+     - 100.9 ps
+     - 5.3 ps (79 registers)
+     - X7
+   * - ``cfg_clk``
+     - TT
+     - 74.4 ps
+     - 5.4 ps
+     - X7
+   * - ``cfg_clk``
+     - FF
+     - 59.8 ps
+     - 5.5 ps
+     - X7
+
+Resets
+======
+
+Each clock domain has its own active-low reset pin. The pin passes a
+two-stage synchronizer of its own clock, for assertion as well as release,
+and then registered copies, and every flop is reset synchronously from them.
+The clock must therefore run while the pin is low. The rules below are those
+of *Beam refinement engine specification*, section 4.4, and *Beam refinement
+engine interface*, section 7. Edge 0 is the first rising edge of the domain's
+clock that samples the pin low (assertion) or high (release).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Rule
+     - ``rst_n``
+     - ``cfg_rst_n``
+   * - Domain
+     - ``clk``
+     - ``cfg_clk``
+   * - Minimum low time, with the clock running
+     - 48 ``clk`` cycles
+     - 8 ``cfg_clk`` cycles
+   * - Length that the design needs
+     - 6 cycles
+     - 3 cycles
+   * - Ports stop accepting
+     - After edge 3 of assertion (``s_axis_tready`` and ``res_*`` at 0)
+     - After edge 3 of assertion (``reg_ack`` and ``reg_rdata`` at 0)
+   * - First transfer after release
+     - A beat at edge 4 at the earliest, once CONTROL.enable has been
+       written again. A register access from the cycle after edge 3.
+     - A request sampled at edge 2, once the ``clk`` side has withdrawn the
+       acknowledge of any earlier access
+
+The two resets are sequenced as follows:
+
+* At power-up both resets are asserted together, because the acknowledge
+  level on the ``clk`` side of the register bridge has no reset and is
+  cleared through the handshake.
+* Each reset must meet its own minimum length. The two may be released in
+  either order.
+* A reset of one domain alone leaves the other domain running. After a reset
+  of ``clk``, CONTROL must be written again, because the reset cleared it.
+* ``scan_en`` and ``test_mode`` are 0 in functional operation. With
+  ``test_mode`` at 1 each reset pin acts on its domain without its
+  synchronizer. Functional mode is entered from test mode with a reset of
+  both domains, in which ``test_mode`` is lowered while both pins are low.
+
+Scan chains
+===========
+
+The flow gives the block full scan on eight chains without compression.
+Every flop becomes a scan flop after the floorplan, and the chains are
+stitched by location after global placement. Chain 0 holds the ``cfg_clk``
+flops and chains 1 to 7 the ``clk`` flops, each chain a vertical slice of the
+core. No chain ends on the first stage of a synchronizer. Each scan input and
+output has a ``BUFx2_ASAP7_75t_L`` next to its pin.
+
+Shift needs ``scan_en`` = 1 and ``test_mode`` = 1, with one 10 ns clock on
+both clock pins. The top must therefore be able to bring one test clock to
+``clk`` and ``cfg_clk``. ``scan_en`` also opens every clock gate, whose test
+enable it drives. In ``shift`` every port is timed with 2.0 ns outside the
+block (section 6), and X7 signed that mode off. Capture is not a signed-off
+mode. The chains of R4 are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 12 24 14 14 12
+
+   * - Chain
+     - Clock
+     - Flops
+     - Data at ``scan_out``
+     - ``scan_in`` x (um)
+     - ``scan_out`` x (um)
+     - Run
+   * - 0
+     - ``cfg_clk``
+     - 130
+     - as shifted in
+     - 220.140
+     - 224.748
+     - R4
+   * - 1
+     - ``clk``
+     - 2,222
+     - as shifted in
+     - 5.964
+     - 26.220
+     - R4
+   * - 2
+     - ``clk``
+     - 2,222
+     - as shifted in
+     - 34.860
+     - 55.116
+     - R4
+   * - 3
+     - ``clk``
+     - 2,223
+     - inverted
+     - 63.804
+     - 84.060
+     - R4
+   * - 4
+     - ``clk``
+     - 2,222
+     - as shifted in
+     - 92.700
+     - 112.956
+     - R4
+   * - 5
+     - ``clk``
+     - 2,223
+     - inverted
+     - 121.644
+     - 141.900
+     - R4
+   * - 6
+     - ``clk``
+     - 2,222
+     - as shifted in
+     - 150.540
+     - 170.796
+     - R4
+   * - 7
+     - ``clk``
+     - 2,223
+     - inverted
+     - 179.484
+     - 199.740
+     - R4
+
+The chains hold 15,687 flops in all, and a full load takes 2,223 shift
+cycles. The ASAP7 scan flop has only an inverted output, so a chain of an odd
+number of flops gives its data inverted at ``scan_out``. The flow writes the
+order of each chain, from ``scan_in`` to ``scan_out``, to ``scan_chains.txt``
+beside the routed database. The own check scan_shift simulated R4's netlist
+with the kit's cell models and shifted a random pattern of the chain's length
+plus 64 bits through every chain, with no bit wrong.
+
+Known limits
+============
+
+The limits of what was checked, as of X7, are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 62 14
+
+   * - Item
+     - Limit
+     - Run
+   * - SRAM views
+     - The SRAM timing views are typical only and serve every corner, with
+       a further 10% derate on their delays. Every figure through an SRAM
+       (its read paths, the insertion delay to its clock pins, the macros'
+       power and the IR drop) is an estimate.
+     - X7, L1
+   * - Equivalence with the RTL
+     - 44 of 48,909 compare points, in the quantizer's magnitude unit
+       (``u_quantizer.mag3_im`` and others), rest on random simulation
+       (64 runs of 20,000 cycles without a difference) and not on a proof.
+       Both equivalence checks compare with ``scan_en`` at 0 only. The
+       routed netlist is proved equal to the synthesized one at every
+       output, register and macro input.
+     - X7
+   * - Mutants
+     - 28 of 30 mutants are caught, and 19 of 20 in control logic. The
+       survivors 29 and 30 (the normalizer's negative saturation and its
+       leading-zero count) and 109 (a byte of lane 2's bank write data) are
+       caught by no test and are currently unproved. The reasoning on each
+       is given in the run record *M1: first mutants*, under M3.
+     - X7
+   * - Open items
+     - The sign-off list of open items (``signoff/pending``) is empty.
+     - X7
+   * - DRC
+     - The deck ran on 77 of the die's 384 windows, which the sign-off tool
+       draws by its own sampling. The other windows were not checked by the
+       deck. The 35,814 markers of 13 rules that stock blocks also break
+       are not judged. The SRAMs are checked as black boxes with their LEF
+       pins.
+     - X7
+   * - LVS
+     - ASAP7 has no LVS deck. The metal and vias of the GDS were traced to
+       the cells' pins, and no device was extracted.
+     - X7
+   * - Timing models
+     - The Liberty models are abstracts of the routed block. Their tolerance
+       against the timing of the full netlist is given in the run record of
+       the views.
+     -
