@@ -519,7 +519,8 @@ figures to the SRAM pins are estimates. The mean over the registers of each
 clock agrees within 0.5 ps with the mean arrival that X7 reports with the
 derates in place. ``make clock-latency`` measures the figures again from the
 layout and parasitics of the last sign-off run, with
-``flow/clock_latency.tcl``, one corner per session.
+``flow/clock_latency.tcl``, one corner per session. The run is recorded in
+*L1: clock insertion delay of R4*.
 
 Port budgets
 ============

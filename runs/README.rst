@@ -272,6 +272,15 @@ that the stage does not give. Each run has a record in this folder.
      - 0
      - 19,597
      - ``m1_mutants.rst``
+   * - L1
+     - clock insertion delay of R4
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``l1_clock_latency.rst``
 
 Area is cells and macros. P1 holds ideal clocks and placement parasitics, and
 its hold figure is before hold repair. C1, C2 and C3 hold propagated clocks
