@@ -71,7 +71,7 @@ that was signed off. They are listed below.
        extraction rules, so the same parasitics serve every corner.
    * - Constraints (SDC)
      - The ``func`` and ``shift`` modes as signed off. They take the clock's
-       mean arrival at the registers from the helper of the installed
+       mean arrival at the registers from a Tcl file of the installed
        sign-off command, so they are read where that command is installed.
    * - Stage-slack report
      - Worst setup slack of each pipeline stage, from the own check
