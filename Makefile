@@ -12,7 +12,7 @@ NUM_CORES    ?= $(THREADS)
 include flow/flow.mk
 include checks/checks.mk
 
-.PHONY: test ci function flow-ci early cases model-check docs signoff picture
+.PHONY: test ci ci-rtl ci-layout ci-branch-rtl ci-branch-layout function flow-ci early cases model-check docs signoff picture
 
 # -----------------------------------------------------------------------------
 # Continuous integration
@@ -20,7 +20,47 @@ include checks/checks.mk
 
 test: ci
 
-ci: model-check function check-iteration-latency check-xprop flow-ci early check-floorplan
+# CI runs two branches side by side, each in a make of its own, and prints
+# their logs from build/ci when both have ended. The RTL branch takes 7
+# threads and the layout branch THREADS (8), so that together they fill the
+# 15 cores of the CI machine. Both counts stay fixed, because global
+# placement gives another result on another thread count. Each branch runs
+# in a process group of its own, so that a cancelled run stops all of it.
+CI_LOGS        = build/ci
+CI_BRANCHES    = rtl layout
+CI_RTL_THREADS = 7
+
+ci:
+	rm -rf $(CI_LOGS)
+	mkdir -p $(CI_LOGS)
+	@status=0; pids=""; \
+	trap 'for pid in $$pids; do kill -s TERM -- -$$pid; done; exit 1' INT TERM; \
+	for branch in $(CI_BRANCHES); do \
+	  setsid $(MAKE) --no-print-directory ci-branch-$$branch & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for branch in $(CI_BRANCHES); do \
+	  echo "ci: ---- log of the $$branch branch ----"; \
+	  cat $(CI_LOGS)/$$branch.log; \
+	done; \
+	cat $(foreach branch,$(CI_BRANCHES),$(CI_LOGS)/$(branch).result); \
+	exit $$status
+
+# One branch, with its output in its log and its verdict on the console.
+# -k lets the checks that do not depend on a failed one still report.
+ci-branch-rtl: BRANCH_FLAGS = THREADS=$(CI_RTL_THREADS)
+
+$(addprefix ci-branch-,$(CI_BRANCHES)): ci-branch-%:
+	@echo "ci: $* branch started at $$(date +%T), log in $(CI_LOGS)/$*.log"
+	@start=$$(date +%s); \
+	if $(MAKE) --no-print-directory -k ci-$* $(BRANCH_FLAGS) > $(CI_LOGS)/$*.log 2>&1; \
+	then result=passed; else result=FAILED; fi; \
+	echo "ci: $* branch $$result after $$(( $$(date +%s) - start )) s" | tee $(CI_LOGS)/$*.result; \
+	test $$result = passed
+
+ci-rtl: model-check function check-iteration-latency check-xprop
+
+ci-layout: flow-ci early check-floorplan
 
 function:
 	$(SIGNOFF) run $(SIGNOFF_CFG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
