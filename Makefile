@@ -23,9 +23,9 @@ test: ci
 # CI runs two branches side by side, each in a make of its own, and prints
 # their logs from build/ci when both have ended. The RTL branch takes 7
 # threads and the layout branch THREADS (8), so that together they fill the
-# 15 cores of the CI machine. Both counts stay fixed, because global
-# placement gives another result on another thread count. Each branch runs
-# in a process group of its own, so that a cancelled run stops all of it.
+# 15 cores of the CI machine. Keep both counts fixed, because the placer's
+# result may depend on its thread count. Each branch runs in a process group
+# of its own, so that a cancelled run stops all of it.
 CI_LOGS        = build/ci
 CI_BRANCHES    = rtl layout
 CI_RTL_THREADS = 7

@@ -272,14 +272,24 @@ that the stage does not give. Each run has a record in this folder.
      - 0
      - 19,597
      - ``m1_mutants.rst``
+   * - I1
+     - detailed placement, continuous integration
+     - +4.4
+     - 0
+     - \-
+     - \-
+     - \-
+     - 18,547
+     - ``ci_timing.rst``
 
 Area is cells and macros. P1 holds ideal clocks and placement parasitics, and
-its hold figure is before hold repair. C1, C2 and C3 hold propagated clocks
+its hold figure is before hold repair. I1 holds ideal clocks and placement
+parasitics after the setup repair of placement. C1, C2 and C3 hold propagated clocks
 and placement parasitics, G2 global-route parasitics. R1, X1, R2 and X3 hold
 sign-off's figures with extracted parasitics, as do R4 and X4 to X7; their
 hold column is the worst at FF in ``func`` and, for X1, the worst in
 ``shift``. P4 repeated P3 exactly
-and has no row. P1, C1, C2 and G1 are of the RTL before the lane's area
+and has no row, as did I2 with I1. P1, C1, C2 and G1 are of the RTL before the lane's area
 rework; P2 to R1, X1 and E1 are of the RTL before the freeze, P5, R2, X3
-and R3 are of the frozen RTL, and R4 and X4 to X7 of the RTL with the
+and R3 are of the frozen RTL, and R4, X4 to X7 and I1 of the RTL with the
 normalizer cut again after the freeze.

@@ -1,0 +1,116 @@
+==========================================
+I1, I2: run time of continuous integration
+==========================================
+
+I1 is the test command at commit cdcf5d8, run from a clean clone with an
+empty home folder on eight threads, with every step one after the other.
+It passed in 26 min 52 s, against the 20 minutes that CI aims at. The step
+times below are read from the dates of the files that each step wrote.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Step
+     - I1
+     - Threads given
+   * - Model self-test
+     - under 1 s
+     - 1
+   * - Function sign-off run (lock to mutants)
+     - 5 min 47 s
+     - 8
+   * - Iteration latency and four-state checks
+     - 29 s
+     - 3
+   * - Synthesis
+     - 3 min 21 s
+     - 8
+   * - Floorplan
+     - 1 min 42 s
+     - 8
+   * - Placement
+     - 13 min 37 s
+     - 8
+   * - Early sign-off run on the placed database
+     - 1 min 52 s
+     - 8
+   * - Floorplan check
+     - about 4 s
+     - 1
+
+The RTL steps took 6 min 17 s of the total, and the flow with its two
+checks 20 min 36 s. No RTL step needs a result of the flow. The flow uses
+few of its threads (2.3 on average in global placement, 1.6 in the two
+later placement steps and one in synthesis), so the two groups can share
+the 15 cores.
+
+The test command therefore runs two branches side by side, each in a make
+of its own (``Makefile``, section "Continuous integration"). The RTL branch
+holds the self-test, the function run on 7 threads and the two RTL own
+checks. The layout branch holds the flow, the early run and the floorplan
+check, on 8 threads as before. Each branch writes its log to ``build/ci``,
+and both logs are printed in turn when the second branch ends, followed by
+each branch's verdict and time. The test fails when either branch fails,
+and ``-k`` lets the checks that do not depend on a failed one still run.
+
+I2 is the same test at commit 6fc70c7, run the same way. It passed::
+
+    ci: rtl branch passed after 370 s
+    ci: layout branch passed after 1235 s
+
+    real	20m35.403s
+
+The machine was loaded by a full rebuild on eight threads and by other runs
+throughout I2, with a load average of 11.4 at the start and 8.5 at the end.
+The load during I1 was not recorded. The table compares the two runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - I1
+     - I2
+   * - Whole test
+     - 26 min 52 s
+     - 20 min 35 s
+   * - RTL steps
+     - 6 min 17 s
+     - 6 min 10 s
+   * - Synthesis
+     - 3 min 21 s
+     - 3 min 41 s
+   * - Floorplan
+     - 1 min 42 s
+     - 2 min 06 s
+   * - Placement
+     - 13 min 37 s
+     - 13 min 22 s
+   * - Early run and floorplan check
+     - 1 min 56 s
+     - 1 min 26 s
+
+The layout branch is now the whole test, and it took as long as the same
+steps in I1. A shorter test needs a shorter flow, which was not tried: the
+flow's settings and thread count are those of ``make signoff``.
+
+I2 repeated I1's results exactly. The flow wrote the same database at every
+stage (the flow's digest of ``3_5_place_dp.odb`` is 9354fc63804712c736dc in
+both, with WNS +4.4 ps and TNS 0 at SS after placement), and the function
+run on 7 threads gave the same verdict on each of the 51 mutants as I1's on
+8, 28 of 30 and 19 of 20 caught. Only the name of the first run to catch a
+mutant changes with the thread count. As in I1, the early run passed its
+five checks and the floorplan check passed 49 of 49 items.
+
+The flow keeps its 8 threads. Global placement can depend on its thread
+count, so it was repeated alone on I2's floorplan with 7 threads. It wrote
+the same database as on 8 (``3_3_place_gp.odb``, SHA-1 3dca533a8b1e), so on
+this design 7 and 8 threads give one result. Other counts, and the thread
+counts of the later placement steps, were not compared.
+
+A cancelled test stops both branches, because each runs in a process group
+of its own that the test ends on an interrupt. This was seen once on a test
+stopped 40 seconds in. A test with the self-test and the flow made to fail
+on purpose failed with both branches marked ``FAILED``, while the function
+run and the RTL own checks still ran and passed.
