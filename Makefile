@@ -11,6 +11,7 @@ THREADS      ?= 8
 NUM_CORES    ?= $(THREADS)
 include flow/flow.mk
 include checks/checks.mk
+include formal/formal.mk
 
 .PHONY: test ci function flow-ci early cases model-check docs signoff picture
 
