@@ -272,6 +272,15 @@ that the stage does not give. Each run has a record in this folder.
      - 0
      - 19,597
      - ``m1_mutants.rst``
+   * - F2
+     - formal proof of the normalizer's sum-of-squares bound
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``f2_formal.rst``
 
 Area is cells and macros. P1 holds ideal clocks and placement parasitics, and
 its hold figure is before hold repair. C1, C2 and C3 hold propagated clocks

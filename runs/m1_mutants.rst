@@ -132,3 +132,32 @@ Its figures equal X6's except the share of mutants caught (93.3% against
     PASS  mutants      2 of 2 items passed, 1321 s
     PASS  record       17 of 17 items passed, 0 s
     SIGNOFF PASS beam_refine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Survivors 29 and 30 after F2
+============================
+
+The formal run F2 (``runs/f2_formal.rst``) settles part of the reasoning
+above. Both mutants stay survivors, because neither is proved equivalent
+from the design's ports, which is what the mutant check asks.
+
+* Mutant 30 changes the count only when bits 48 to 51 of the sum are set.
+  F2 proves on the normalizer that the sum stays below 2\ :sup:`47` at every
+  normalize stage while each part of a lane result is within
+  (2\ :sup:`21` - 1) x 2\ :sup:`12`. Its computation over every mantissa
+  shows that lane results of any vector that the normalizer writes, or of the
+  start vector, stay within 1,483,061 x 2\ :sup:`12`. The mutant is therefore
+  equivalent if the lanes form the exact products of the specification,
+  which the bench checks but no tool proves. F2 also shows that the stated
+  range of 2\ :sup:`35` alone reaches a sum of 2\ :sup:`48.33`, so the
+  mutant cannot be settled at the normalizer's own ports.
+* Mutant 29 does not depend on the size of the sum. Over every mantissa and
+  exponent, and every element with t\ :sup:`2` <= S, the largest scaled
+  magnitude is 32,768.4954, because the reciprocal root exceeds the exact
+  value by at most 1.52 x 10\ :sup:`-5`. No element rounds to -32,769, even
+  when one negative element holds the whole sum, so the negative saturation
+  never acts. The mutant is equivalent if the normalizer's Newton steps and
+  scaling follow the specification, which again the bench checks and no tool
+  proves.
+* The narrowing saturation (normalizer lines 86 to 89) is unreached for the
+  same reason as mutant 30. F2 proves that no narrowed t exceeds
+  2\ :sup:`21` - 1 under the same bound.
