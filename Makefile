@@ -11,6 +11,7 @@ THREADS      ?= 8
 NUM_CORES    ?= $(THREADS)
 include flow/flow.mk
 include checks/checks.mk
+include formal/formal.mk
 
 .PHONY: test ci ci-rtl ci-layout ci-branch-rtl ci-branch-layout function flow-ci early cases model-check docs signoff clock-latency picture
 
@@ -99,7 +100,7 @@ docs:
 signoff: final
 	status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CFG) -j $(THREADS) || status=1; \
-	$(MAKE) checks check-routed || status=1; \
+	$(MAKE) checks check-routed formal || status=1; \
 	exit $$status
 
 # -----------------------------------------------------------------------------

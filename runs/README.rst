@@ -274,6 +274,8 @@ that the stage does not give. Each run has a record in this folder.
      - ``m1_mutants.rst``
    * - L1
      - clock insertion delay of R4
+   * - F2
+     - formal proof of the normalizer's sum-of-squares bound
      - \-
      - \-
      - \-
@@ -290,6 +292,7 @@ that the stage does not give. Each run has a record in this folder.
      - \-
      - 18,547
      - ``ci_timing.rst``
+     - ``f2_formal.rst``
 
 Area is cells and macros. P1 holds ideal clocks and placement parasitics, and
 its hold figure is before hold repair. I1 holds ideal clocks and placement
