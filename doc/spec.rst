@@ -926,6 +926,16 @@ The west and east strips are sized at 60%. The lane array holds the four
 lanes and the centre units, 11,743 um\ :sup:`2` of cells, at 54% density
 after its four banks.
 
+The regions size the outline and the strips, but no unit is held inside
+its region. In the placement of R5 (record P6) the normalizer's Newton-step
+unit (3,131 cells) sits in the free space of the codebook zone, east of
+codebook 0, because it joins the rest of the normalizer by only 119 nets. The
+lanes' codeword registers sit next to the codebooks' read-data pins, and
+part of the quantizer's datapath sits in the lane array beside the lanes
+that it reads. Blockages that kept the Newton-step unit out of that space
+(P7, P8) cost 1.3 to 1.8% of wire length and did not improve the stage
+spread, so the plan keeps the free placement.
+
 Macros
 ------
 
