@@ -75,17 +75,30 @@ views:
 	cp $(basename $(VIEWS_FROM)).spef $(VIEWS)/beam_refine.spef
 	cp constraints/beam_refine_func.sdc constraints/beam_refine_shift.sdc $(VIEWS)/
 
-# ECO on the routed block: slew and scan-port hold repair, an incremental
-# route, and the flow's final report and GDS as the variant "eco"
-ECO_RESULTS    = $(FLOW_WORK)/results/asap7/beam_refine/eco
-ECO_LOGS       = $(FLOW_WORK)/logs/asap7/beam_refine/eco
-ECO_REPORTS    = $(FLOW_WORK)/reports/asap7/beam_refine/eco
-ECO_FILL_CELLS = $(foreach flavour,L SL,$(addsuffix _ASAP7_75t_$(flavour),FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10))
+# ECO on the routed block: setup and hold repair of the endpoints under a
+# margin, at sign-off's parasitics, an incremental route of the nets that it
+# touched, and the flow's final report and GDS as the variant "eco". It runs
+# on the routed database as it stands and rebuilds it only when it is
+# missing, and it needs the parasitics of a sign-off run on that database.
+ECO_RESULTS       = $(FLOW_WORK)/results/asap7/beam_refine/eco
+ECO_LOGS          = $(FLOW_WORK)/logs/asap7/beam_refine/eco
+ECO_REPORTS       = $(FLOW_WORK)/reports/asap7/beam_refine/eco
+ECO_SPEF_DIR     ?= $(SIGNOFF_OUT)/beam_refine/parasitics
+ECO_SETUP_MARGIN ?= 10
+ECO_HOLD_MARGIN  ?= 10
+ECO_FILL_CELLS    = $(foreach flavour,L SL,$(addsuffix _ASAP7_75t_$(flavour),FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10))
 
-eco: final
+$(FLOW_RESULTS)/6_final.odb:
+	$(MAKE) final
+
+eco: $(FLOW_RESULTS)/6_final.odb
+	test -e $(ECO_SPEF_DIR)/SS.spef -a -e $(ECO_SPEF_DIR)/FF.spef \
+	  || (echo "eco: no sign-off parasitics in $(ECO_SPEF_DIR), run make signoff first"; exit 1)
+	rm -rf $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS)
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS)
-	ECO_IN=$(FLOW_RESULTS)/6_final.odb ECO_OUT=$(ECO_RESULTS)/6_1_fill.odb \
-	  ECO_SDC=$(abspath constraints/beam_refine_shift.sdc) ECO_DONT_USE="$(FLOW_DONT_USE)" \
+	ECO_IN=$(FLOW_RESULTS)/6_final.odb ECO_OUT=$(ECO_RESULTS)/6_1_fill.odb ECO_SPEF_DIR=$(abspath $(ECO_SPEF_DIR)) \
+	  ECO_SDC=$(abspath constraints/beam_refine_func.sdc) ECO_DONT_USE="$(FLOW_DONT_USE)" \
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	  ECO_FILL_CELLS="$(ECO_FILL_CELLS)" ECO_THREADS=$(NUM_CORES) ECO_REPORT_DIR=$(ECO_REPORTS) FLOW_HOME=$(FLOW_HOME) \
 	  $(OPENROAD) -no_init -exit flow/eco.tcl > $(ECO_LOGS)/6_0_eco.log 2>&1 \
 	  || (tail -30 $(ECO_LOGS)/6_0_eco.log; exit 1)
