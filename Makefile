@@ -13,7 +13,7 @@ include flow/flow.mk
 include checks/checks.mk
 include formal/formal.mk
 
-.PHONY: test ci ci-rtl ci-layout ci-branch-rtl ci-branch-layout function flow-ci early cases model-check docs signoff clock-latency picture
+.PHONY: test ci ci-rtl ci-layout ci-branch-rtl ci-branch-layout function flow-ci early cases model-check docs signoff signoff-eco clock-latency picture
 
 # -----------------------------------------------------------------------------
 # Continuous integration
@@ -102,6 +102,14 @@ signoff: final
 	$(SIGNOFF) run $(SIGNOFF_CFG) -j $(THREADS) || status=1; \
 	$(MAKE) checks check-routed formal || status=1; \
 	exit $$status
+
+# The ECO's layout against its own configuration, which holds it to the
+# flow's routed database
+$(ECO_RESULTS)/6_final.gds:
+	$(MAKE) eco
+
+signoff-eco: $(ECO_RESULTS)/6_final.gds
+	$(SIGNOFF) run signoff/beam_refine_eco.toml -j $(THREADS) --out $(SIGNOFF_OUT)/eco
 
 # -----------------------------------------------------------------------------
 # Clock insertion delay

@@ -1,0 +1,44 @@
+# -----------------------------------------------------------------------------
+# beam_refine_eco.toml: sign-off configuration of the ECO
+# -----------------------------------------------------------------------------
+
+include = ["signoff/beam_refine.limits.toml", "signoff/beam_refine.common.toml"]
+name    = "beam_refine-eco"
+
+[vars]
+base    = "build/flow/results/asap7/beam_refine/base"
+results = "build/flow/results/asap7/beam_refine/eco"
+
+[files]
+synth = "$base/1_2_yosys.v"
+odb   = "$results/6_final.odb"
+gds   = "$results/6_final.gds"
+
+# -----------------------------------------------------------------------------
+# Frozen design
+# -----------------------------------------------------------------------------
+
+# The ECO starts from the flow's routed database. It may swap, size and add
+# cells, and must leave the ports, pins, outline, clock tree, the place of
+# every other cell and the supply straps on M8 and M9 as they were.
+[frozen]
+start  = "$base/6_final.odb"
+keep   = ["logic", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
+layers = ["M8", "V8", "M9"]
+reason = "timing repair on the routed block"
+
+# -----------------------------------------------------------------------------
+# Targets of the ECO
+# -----------------------------------------------------------------------------
+
+[[goal]]
+figure = "setup_slack_ns"
+min    = 0.010
+
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.010
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
