@@ -274,6 +274,13 @@ that the stage does not give. Each run has a record in this folder.
      - ``m1_mutants.rst``
    * - L1
      - clock insertion delay of R4
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``l1_clock_latency.rst``
    * - F2
      - formal proof of the normalizer's sum-of-squares bound
      - \-
@@ -282,7 +289,7 @@ that the stage does not give. Each run has a record in this folder.
      - \-
      - \-
      - \-
-     - ``l1_clock_latency.rst``
+     - ``f2_formal.rst``
    * - I1
      - detailed placement, continuous integration
      - +4.4
@@ -292,7 +299,6 @@ that the stage does not give. Each run has a record in this folder.
      - \-
      - 18,547
      - ``ci_timing.rst``
-     - ``f2_formal.rst``
 
 Area is cells and macros. P1 holds ideal clocks and placement parasitics, and
 its hold figure is before hold repair. I1 holds ideal clocks and placement
