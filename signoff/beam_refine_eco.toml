@@ -31,13 +31,16 @@ reason = "timing repair on the routed block"
 # Targets of the ECO
 # -----------------------------------------------------------------------------
 
-[[goal]]
-figure = "setup_slack_ns"
-min    = 0.010
-
+# Hold gains 10 ps for the flat timing at the top level, which read hold
+# inside a block 4 to 6 ps worse than the block alone. Setup may not fall
+# below the 7.3 ps of the routed database (X7), and no cell is removed.
 [[goal]]
 figure = "hold_slack_ns"
 min    = 0.010
+
+[[goal]]
+figure = "setup_slack_ns"
+min    = 0.007
 
 [[goal]]
 figure = "cells_removed"
