@@ -31,8 +31,8 @@ reason = "timing repair on the routed block"
 # Targets of the ECO
 # -----------------------------------------------------------------------------
 
-# Hold gains 10 ps for the flat timing at the top level, which read hold
-# inside a block 4 to 6 ps worse than the block alone. Setup may not fall
+# Hold gains a margin of 10 ps for flat timing at the top level, where the
+# paths inside the block see the top's loads and clock. Setup may not fall
 # below the 7.3 ps of the routed database (X7), and no cell is removed.
 [[goal]]
 figure = "hold_slack_ns"
