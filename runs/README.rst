@@ -274,6 +274,13 @@ that the stage does not give. Each run has a record in this folder.
      - ``m1_mutants.rst``
    * - L1
      - clock insertion delay of R4
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``l1_clock_latency.rst``
    * - F2
      - formal proof of the normalizer's sum-of-squares bound
      - \-
@@ -282,7 +289,7 @@ that the stage does not give. Each run has a record in this folder.
      - \-
      - \-
      - \-
-     - ``l1_clock_latency.rst``
+     - ``f2_formal.rst``
    * - I1
      - detailed placement, continuous integration
      - +4.4
@@ -292,16 +299,53 @@ that the stage does not give. Each run has a record in this folder.
      - \-
      - 18,547
      - ``ci_timing.rst``
-     - ``f2_formal.rst``
+   * - H1
+     - clock tree on R5's placement, flow of a649182
+     - +1.0
+     - 0
+     - +7.0
+     - \-
+     - \-
+     - 19,729
+     - ``h1_hold.rst``
+   * - H2
+     - clock tree (stopped in the hook)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``h1_hold.rst``
+   * - H3
+     - clock tree, scan chains along the tree, SRAM clock branches
+     - +1.0
+     - 0
+     - +9.9
+     - \-
+     - \-
+     - 19,159
+     - ``h1_hold.rst``
+   * - H4
+     - clock tree, H3 with the normalizer's hold uncertainty
+     - +1.0
+     - 0
+     - +14.9
+     - \-
+     - \-
+     - 19,162
+     - ``h1_hold.rst``
 
 Area is cells and macros. P1 holds ideal clocks and placement parasitics, and
 its hold figure is before hold repair. I1 holds ideal clocks and placement
 parasitics after the setup repair of placement. C1, C2 and C3 hold propagated clocks
-and placement parasitics, G2 global-route parasitics. R1, X1, R2 and X3 hold
+and placement parasitics, G2 global-route parasitics. H1 to H4 hold
+propagated clocks and placement parasitics after the tree's repair, read
+with the project's constraints. R1, X1, R2 and X3 hold
 sign-off's figures with extracted parasitics, as do R4 and X4 to X7; their
 hold column is the worst at FF in ``func`` and, for X1, the worst in
 ``shift``. P4 repeated P3 exactly
 and has no row, as did I2 with I1. P1, C1, C2 and G1 are of the RTL before the lane's area
 rework; P2 to R1, X1 and E1 are of the RTL before the freeze, P5, R2, X3
-and R3 are of the frozen RTL, and R4, X4 to X7 and I1 of the RTL with the
+and R3 are of the frozen RTL, and R4, X4 to X7, I1 and H1 to H4 of the RTL with the
 normalizer cut again after the freeze.
