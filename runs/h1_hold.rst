@@ -6,7 +6,8 @@ R5, the clean rebuild of commit a649182, repeated R4's clock tree exactly.
 The repair after the tree found 5,151 hold endpoints and inserted 9,909 hold
 buffers, which is 8.5% of the 116,996 instances after the tree. The runs
 below break these buffers down by cause and remove most of them in the tree
-stage. None of them was routed in detail or signed off.
+stage. One of them was routed globally, and none was routed in detail or
+signed off.
 
 1 Method
 ========
@@ -309,6 +310,10 @@ are no sign-off figures.
      - +2.0 to +20.5 ps
      - -38.9 to -23.1 ps
      - -38.9 to -23.1 ps
+   * - SRAM clock-pin slew at TT, worst
+     - 49.7 ps
+     - \-
+     - 34.2 ps
    * - Clock power at TT, default activity
      - 17.8 mW
      - 17.9 mW
@@ -332,13 +337,60 @@ pins no longer loading register leaves, but the cause was not traced. Hold at FF
 part from 9.9 to 14.9 ps being the normalizer's restored uncertainty, which
 cost 39 buffers.
 
-5 What remains and what was not checked
+5 Global route (H5)
+===================
+
+H5 ran the flow's global route with its repair on H4's database, on three
+threads in 40 minutes (R5: 27 minutes on eight). The table below sets it
+beside R5's own global route. Its slack is the flow's report with
+global-route parasitics and the flow constraints.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - R5
+     - H5 (on H4)
+   * - Overflow
+     - 0
+     - 0
+   * - Routing demand, total / M2
+     - 19.32% / 38.78%
+     - 19.56% / 39.57%
+   * - Setup endpoints found by the repair
+     - 84
+     - 148
+   * - Hold endpoints found, hold buffers inserted
+     - 224, 228
+     - 56, 56
+   * - Worst setup slack and TNS after the repair
+     - -0.15 ps, -0.20 ps
+     - -0.51 ps, -0.51 ps
+   * - Worst hold slack after the repair
+     - +15.03 ps
+     - +15.03 ps
+   * - Design area
+     - 19,750 um2
+     - 19,175 um2
+   * - Clock power, total power at SS, default activity
+     - 14.9 mW, 493 mW
+     - 15.0 mW, 490 mW
+
+The longer chains raise the routing demand by 1.3% without overflow. Setup
+after global routing is 0.4 ps worse than R5's. R4 went from -0.1 ps at
+global route to +7.3 ps at sign-off, so whether H4 keeps that figure is
+open until it is routed and signed off. The flow's clock skew report still gives about 170 ps for
+``clk`` (167.5 ps in R5, 172.4 ps in H5), which is the clock gates'
+distance from the enable flops that drive them, not the register skew.
+
+6 What remains and what was not checked
 =======================================
 
 The chains got 14,291 um longer between flops, mostly chains 1 and 2, whose
-slices hold the clock-gated slots of ``snapshot_rx``. Routing congestion,
-the extra load on the QN nets and setup after routing were not checked in
-H3 or H4. The SRAM inputs still take 994 buffers: the worst of them needed
+slices hold the clock-gated slots of ``snapshot_rx``. Global routing absorbed
+this (H5), but detailed routing and setup with extracted parasitics were not
+checked. The SRAM inputs still take 994 buffers: the worst of them needed
 57 ps at FF, and two buffer stages give about 40 ps. One stage more would
 feed the SRAM buffers from nets 30 to 100 um away and was not tried. The
 input ports keep their 396 buffers.
