@@ -380,9 +380,10 @@ global-route parasitics and the flow constraints.
 The longer chains raise the routing demand by 1.3% without overflow. Setup
 after global routing is 0.4 ps worse than R5's. R4 went from -0.1 ps at
 global route to +7.3 ps at sign-off, so whether H4 keeps that figure is
-open until it is routed and signed off. The flow's clock skew report still gives about 170 ps for
-``clk`` (167.5 ps in R5, 172.4 ps in H5), which is the clock gates'
-distance from the enable flops that drive them, not the register skew.
+open until it is routed and signed off. The flow's clock skew report still
+gives about 170 ps for ``clk`` (167.5 ps in R5, 172.4 ps in H5), which is
+the clock gates' distance from the enable flops that drive them, not the
+register skew.
 
 6 What remains and what was not checked
 =======================================
@@ -394,6 +395,10 @@ checked. The SRAM inputs still take 994 buffers: the worst of them needed
 57 ps at FF, and two buffer stages give about 40 ps. One stage more would
 feed the SRAM buffers from nets 30 to 100 um away and was not tried. The
 input ports keep their 396 buffers.
+
+The floorplan check, given H4's tree database as the placed one, traces all
+eight chains with their flop counts unchanged (130, and 2,222 to 2,223) and
+passes. The scan shift simulation was not run on the reordered chains.
 
 No run was routed in detail or signed off. Clocking the SRAMs earlier
 changes their insertion delay in the integration notes (L1), and the
