@@ -1,5 +1,5 @@
 =====================================================
-H1 to H4: hold buffers and clock skew after the tree
+H1 to H5: hold buffers and clock skew after the tree
 =====================================================
 
 R5, the clean rebuild of commit a649182, repeated R4's clock tree exactly.
@@ -28,15 +28,14 @@ flops (clock gates left out), with and without the ten SRAM clock pins.
 Power is ``report_power`` with its default activity, so it serves only to
 compare runs. Each hold buffer (an instance named ``hold*``) is traced
 forward to the pins it serves and classed by them, and by its source for
-input ports. The hold buffer classes use the flow constraints at FF. The
-script stops with exit status 1 when an input is missing or unknown, as seen
+input ports, so the classes follow from the netlist alone. The script stops with exit status 1 when an input is missing or unknown, as seen
 with corner ``XX`` and with no database given.
 
 2 Causes
 ========
 
 The table below gives R5's hold buffers by the pins they serve. A buffer
-that serves two classes is counted under both names.
+that serves pins of two classes is counted once, in a row of its own.
 
 .. list-table::
    :header-rows: 1
@@ -175,16 +174,16 @@ was +565.8 ps into the SRAM inputs and +433.2 ps from their outputs.
 
 The 406 buffers behind input ports serve inputs whose minimum input delay
 is 0 ps against the mean clock arrival. They follow from the port budgets
-and are left alone. The functional
-flop-to-flop paths took 409 buffers.
+and are left alone. The functional flop-to-flop paths took 409 buffers.
 
 2.4 Hold uncertainty of the normalizer flops
 --------------------------------------------
 
 The flow constraints give the normalizer's clock pins a setup uncertainty of
 90 ps. A pin uncertainty replaces both of the clock's values, so in the
-flow's repair these pins had no hold uncertainty at all. The same scan path
-in R5 reads 7.0 ps of slack with the ``func`` constraints::
+flow's repair these pins had no hold uncertainty at all. In R5 the scan path
+from ``u_normalizer/store[733]`` to ``store[829]`` reads 7.0 ps of slack
+with the ``func`` constraints::
 
                    8.0  216.6   clock uncertainty
                  -15.5  201.1   clock reconvergence pessimism
@@ -230,7 +229,7 @@ name global::
     Error: cts.tcl, 90 variable "block" already exists
 
 The restitch script now uses the local name. H3 ran changes 1 and 2, and H4
-all three. The hook lines of H4::
+all three. The tree stage of H4 reported::
 
     [INFO FLW-0923] SRAM g_lane\[1\].u_bank/u_macro: 2 clock pins on clknet_3_6_0_clk_regs through sram_clock_buffer_3
     [INFO FLW-0935] Scan chain 1: 2222 flops restitched along the tree, 4436 um to 11211 um between flops
@@ -327,7 +326,7 @@ are no sign-off figures.
      - 47,052 um
      - 47,052 um
    * - Time of the repair after the tree
-     - 391 s (8 threads)
+     - 391 s (R5, 8 threads), 447 s (H1, 2 threads)
      - 204 s (2 threads)
      - 186 s (2 threads)
 
