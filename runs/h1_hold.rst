@@ -397,7 +397,12 @@ input ports keep their 396 buffers.
 
 The floorplan check, given H4's tree database as the placed one, traces all
 eight chains with their flop counts unchanged (130, and 2,222 to 2,223) and
-passes. The scan shift simulation was not run on the reordered chains.
+passes. The scan shift check (``checks/scan_shift.py``) on the netlist of
+H4's tree database shifted a pattern through all eight chains in 12 minutes::
+
+    scan_shift: PASS 8 chains, 15687 flops, longest 2223
+
+It was not run on a routed netlist.
 
 No run was routed in detail or signed off. Clocking the SRAMs earlier
 changes their insertion delay in the integration notes (L1), and the
