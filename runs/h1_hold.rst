@@ -204,7 +204,9 @@ input at +5.8 ps, belongs to this group.
 3 Fix
 =====
 
-The three changes stand on branch ``hold-fix``:
+The three changes are kept as the patch ``h4_hold_fix.patch`` in this
+folder, written by ``git diff`` against commit a649182, and are not part of
+the flow until a clean rebuild with them signs off:
 
 1. ``flow/scan_restitch.tcl``, sourced by ``cts_repair.tcl`` before the
    repair, reorders each chain along the built tree. A chain keeps its
