@@ -13,7 +13,7 @@ include flow/flow.mk
 include checks/checks.mk
 include formal/formal.mk
 
-.PHONY: test ci ci-rtl ci-layout ci-branch-rtl ci-branch-layout function flow-ci early cases model-check docs signoff clock-latency picture
+.PHONY: test ci ci-rtl ci-layout ci-branch-rtl ci-branch-layout function flow-ci early cases model-check docs signoff clock-latency worst-paths picture
 
 # -----------------------------------------------------------------------------
 # Continuous integration
@@ -116,6 +116,28 @@ clock-latency:
 	  LATENCY_DB=$(LATENCY_FROM)/layout/final.odb LATENCY_SPEF=$(LATENCY_FROM)/parasitics/$$corner.spef \
 	  LATENCY_CORNER=$$corner FLOW_HOME=$(FLOW_HOME) \
 	    $(OPENROAD) -no_init -threads $(THREADS) -exit flow/clock_latency.tcl || exit 1; \
+	done
+
+# -----------------------------------------------------------------------------
+# Worst paths
+# -----------------------------------------------------------------------------
+
+# The ten worst setup paths at SS and the five worst hold paths at FF, from
+# the layout and parasitics of the last sign-off run, one corner per session
+PATHS_FROM  ?= build/signoff/beam_refine
+PATHS_DB    ?= $(PATHS_FROM)/layout/final.odb
+PATHS_BUILD  = build/paths
+
+worst-paths:
+	mkdir -p $(PATHS_BUILD)
+	for run in SS:setup:10 FF:hold:5; do \
+	  corner=$${run%%:*}; check=$$(echo $$run | cut -d: -f2); count=$${run##*:}; \
+	  log=$(PATHS_BUILD)/$${corner}_$$check.log; \
+	  PATHS_DB=$(PATHS_DB) PATHS_SPEF=$(PATHS_FROM)/parasitics/$$corner.spef \
+	  PATHS_CORNER=$$corner PATHS_CHECK=$$check PATHS_COUNT=$$count FLOW_HOME=$(FLOW_HOME) \
+	    $(OPENROAD) -no_init -threads $(THREADS) -exit flow/worst_paths.tcl > $$log 2>&1 \
+	    || { tail -20 $$log; echo "worst-paths: FAIL at $$corner $$check, log in $$log"; exit 1; }; \
+	  sed -n '/^worst_paths: corner/,$$p' $$log; echo; \
 	done
 
 # -----------------------------------------------------------------------------
