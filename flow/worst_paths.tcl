@@ -117,7 +117,7 @@ proc unit_of {pin} {
       return [expr {$unit in {lane bank codebook} ? "$unit $index" : $unit}]
     }
   }
-  return top
+  return "top level"
 }
 
 # -----------------------------------------------------------------------------
@@ -130,6 +130,11 @@ set path_ends [find_timing_paths -path_delay $delay_type -group_path_count $coun
 set path_ends [lrange $path_ends 0 [expr {$count - 1}]]
 if {[llength $path_ends] < $count} {
   error "worst_paths: [llength $path_ends] $check paths found, $count asked for"
+}
+foreach path_end $path_ends {
+  if {[$path_end is_unconstrained]} {
+    error "worst_paths: the path to [get_full_name [$path_end pin]] is unconstrained"
+  }
 }
 
 # Clock figures come from the timer's own report of each path, because the
@@ -200,8 +205,8 @@ proc report_figures {path_end} {
 }
 
 puts "worst_paths: corner $corner, $check, [file tail $::env(PATHS_DB)], [file tail $spef], [file tail $sdc]"
-puts [format "%3s %8s %7s %7s %7s %7s %5s %5s %5s  %-18s %-18s %s" \
-        "" "slack" "cell" "wire" "skew" "outside" "cell%" "wire%" "skew%" "start unit" "end unit" "start / end"]
+puts [format "%3s %8s %7s %7s %7s %7s %7s %5s %5s %5s  %-18s %-18s %s" \
+        "" "slack" "cell" "buffers" "wire" "skew" "outside" "cell%" "wire%" "skew%" "start unit" "end unit" "start / end"]
 
 set rank 0
 set details {}
@@ -214,9 +219,11 @@ foreach path_end $path_ends {
   # clock pin is the register's clock-to-output delay. For an input, the
   # external delay, the driving cell and the wire to the first cell count as
   # outside. A step between an input and an output of the same instance is a
-  # cell arc, every other step a wire.
+  # cell arc, every other step a wire. The buffers' share of the cell delay is
+  # kept apart, because repeaters carry much of a long wire's delay.
   set points [get_property $path_end points]
   set cell 0.0
+  set buffer 0.0
   set wire 0.0
   set units {}
   set start_pin [get_property [lindex $points 0] pin]
@@ -238,6 +245,9 @@ foreach path_end $path_ends {
     } elseif {![$pin is_top_level_port] && ![$previous_pin is_top_level_port] && [$pin is_driver]
               && [get_full_name [$pin instance]] eq [get_full_name [$previous_pin instance]]} {
       set cell [expr {$cell + $time - $previous_time}]
+      if {[string match BUF* [get_property [$pin instance] ref_name]]} {
+        set buffer [expr {$buffer + $time - $previous_time}]
+      }
     } else {
       set wire [expr {$wire + $time - $previous_time}]
     }
@@ -268,8 +278,8 @@ foreach path_end $path_ends {
   foreach part [list $cell $wire $skew] {
     lappend share [expr {abs($total) > 0.01 ? 100.0 * $part / $total : 0.0}]
   }
-  puts [format "%3d %8.1f %7.1f %7.1f %7.1f %7.1f %5.0f %5.0f %5.0f  %-18s %-18s %s / %s" \
-          $rank $slack $cell $wire $skew $outside {*}$share [unit_of $start_pin] [unit_of $end_pin] \
+  puts [format "%3d %8.1f %7.1f %7.1f %7.1f %7.1f %7.1f %5.0f %5.0f %5.0f  %-18s %-18s %s / %s" \
+          $rank $slack $cell $buffer $wire $skew $outside {*}$share [unit_of $start_pin] [unit_of $end_pin] \
           [get_full_name $start_pin] [get_full_name $end_pin]]
   lappend details [format "%3d  %s" $rank [join $units " > "]]
 }
