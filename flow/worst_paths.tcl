@@ -274,9 +274,12 @@ foreach path_end $path_ends {
     error [format "worst_paths: path %d adds up to %.2f ps against a slack of %.2f ps" $rank $closed $slack]
   }
 
+  # Shares are of the three magnitudes together, because a skew that works
+  # against the check has the other sign. The ps columns keep the signs.
+  set magnitude [expr {abs($cell) + abs($wire) + abs($skew)}]
   set share {}
   foreach part [list $cell $wire $skew] {
-    lappend share [expr {abs($total) > 0.01 ? 100.0 * $part / $total : 0.0}]
+    lappend share [expr {$magnitude > 0.01 ? 100.0 * abs($part) / $magnitude : 0.0}]
   }
   puts [format "%3d %8.1f %7.1f %7.1f %7.1f %7.1f %7.1f %5.0f %5.0f %5.0f  %-18s %-18s %s / %s" \
           $rank $slack $cell $buffer $wire $skew $outside {*}$share [unit_of $start_pin] [unit_of $end_pin] \
