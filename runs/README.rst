@@ -274,6 +274,13 @@ that the stage does not give. Each run has a record in this folder.
      - ``m1_mutants.rst``
    * - L1
      - clock insertion delay of R4
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``l1_clock_latency.rst``
    * - F2
      - formal proof of the normalizer's sum-of-squares bound
      - \-
@@ -282,7 +289,7 @@ that the stage does not give. Each run has a record in this folder.
      - \-
      - \-
      - \-
-     - ``l1_clock_latency.rst``
+     - ``f2_formal.rst``
    * - I1
      - detailed placement, continuous integration
      - +4.4
@@ -292,12 +299,21 @@ that the stage does not give. Each run has a record in this folder.
      - \-
      - 18,547
      - ``ci_timing.rst``
-     - ``f2_formal.rst``
+   * - W1
+     - worst paths by unit, R5 clock tree
+     - +1.0
+     - 0
+     - +7.0
+     - \-
+     - \-
+     - \-
+     - ``w1_worst_paths.rst``
 
 Area is cells and macros. P1 holds ideal clocks and placement parasitics, and
 its hold figure is before hold repair. I1 holds ideal clocks and placement
 parasitics after the setup repair of placement. C1, C2 and C3 hold propagated clocks
-and placement parasitics, G2 global-route parasitics. R1, X1, R2 and X3 hold
+and placement parasitics, G2 global-route parasitics, W1 propagated clocks
+and placement parasitics with the project's constraints. R1, X1, R2 and X3 hold
 sign-off's figures with extracted parasitics, as do R4 and X4 to X7; their
 hold column is the worst at FF in ``func`` and, for X1, the worst in
 ``shift``. P4 repeated P3 exactly

@@ -1,0 +1,97 @@
+=====================================
+W1: worst paths by unit and component
+=====================================
+
+The sign-off records give the worst setup slack at SS (+7.3 ps on R4) and
+the worst hold slack at FF (+5.8 ps), but not the paths behind them.
+``make worst-paths`` (``flow/worst_paths.tcl``) names them. It reads the
+layout and the parasitics of one corner in an OpenROAD session of its own,
+with the functional constraints as sign-off reads them: propagated clocks
+with the tree marked built, so that the port budgets count from the mean
+arrival, 5% early and late derates, 10% on the two typical-only SRAM views,
+and the parasitics read again after the constraints. It reports the ten worst
+setup paths at SS and the five worst hold paths at FF, one per endpoint.
+
+Each path is split into the delay of its cells (clock-to-output included),
+the part of that delay in buffers, the delay of its wires, and the clock
+skew, which is the launch clock's arrival less the capture clock's, net of
+the reconvergence pessimism of their common branch. A positive skew costs
+setup slack and gives hold slack. The shares are of the three magnitudes
+together. Start and end points are mapped to the units of the RTL by their
+instance names. The kept modules (``u_quantizer/``, ``u_normalizer/``,
+``g_lane[0].u_lane/`` and the like) carry their instance name and a slash,
+the flattened ones dots (``u_reg_port.u_bridge.``). Cells that the flow adds
+at the top (clock tree, hold and repair buffers) and the gates of flattened
+modules belong to no unit and are listed as top level. The script stops when
+a report line cannot be read, when the parts of a path do not add up to its
+slack within 0.05 ps, or when fewer paths are found than asked for.
+
+Development on R5's clock tree
+==============================
+
+The script was developed on a copy of R5's ``4_cts.odb`` with parasitics
+estimated from placement (``PATHS_SPEF=placement``) on one thread, about
+100 s and 1.3 GB a corner. The worst path was checked by hand against the
+timer's own expanded report, which gives a launch clock arrival of 350.44 ps,
+a capture arrival of 298.64 ps and 27.70 ps of reconvergence pessimism::
+
+       0.43  350.44 ^ u_quantizer/feed_slot[0]$_SDFFE_PP0P_/CLK (SDFHx1_ASAP7_75t_L)
+       0.11 1239.64 ^ u_quantizer/mag1_re[0]$_SDFF_PN1_/CLK (SDFHx1_ASAP7_75t_L)
+     -30.00 1209.64   clock uncertainty
+      27.70 1237.34   clock reconvergence pessimism
+     -29.39 1207.94   library setup time
+               0.99   slack (MET)
+
+That is a skew of 350.44 - 298.64 - 27.70 = 24.1 ps, as the script prints.
+The ten worst setup paths at SS all lie inside the quantizer, at +1.0 to
++4.0 ps, with 90 to 94% of their delay in cells. The five worst hold paths
+at FF, all at +7.0 ps, are scan inputs of the normalizer's flops, timed in
+``func`` because the scan flop's hold check does not depend on ``scan_en``.
+The figures below are of that estimate and not of the routed block.
+
+.. list-table:: Setup at SS on R5's clock tree, placement parasitics
+   :header-rows: 1
+   :widths: 5 45 9 9 9 9
+
+   * - Rank
+     - Start / end (quantizer)
+     - Slack (ps)
+     - Cell
+     - Wire
+     - Skew
+   * - 1
+     - ``feed_slot[0]`` / ``mag1_re[0]``
+     - +1.0
+     - 91%
+     - 6%
+     - 3%
+   * - 2
+     - ``mag2_im[9]`` / ``mag3_im[38]``
+     - +1.4
+     - 94%
+     - 1%
+     - 5%
+   * - 3
+     - ``split_second`` / ``diff_c[79]``
+     - +1.7
+     - 93%
+     - 5%
+     - 2%
+   * - 6
+     - ``mag4_gain[24]`` / ``best_c[70]``
+     - +3.5
+     - 90%
+     - 8%
+     - 2%
+
+The other six paths of the ten are further bits of the same four groups.
+
+Failure on bad inputs
+=====================
+
+With a parasitics file that does not exist, the script stopped with
+``worst_paths: cannot read build/dev/none.spef`` and exit code 1. With
+constraints that hold no clock it stopped with ``worst_paths: 0 hold paths
+found, 5 asked for`` and exit code 1. ``make worst-paths`` with a sign-off
+folder that does not exist stopped at the first corner with
+``worst-paths: FAIL at SS setup`` and a make error.
