@@ -43,48 +43,171 @@ a capture arrival of 298.64 ps and 27.70 ps of reconvergence pessimism::
                0.99   slack (MET)
 
 That is a skew of 350.44 - 298.64 - 27.70 = 24.1 ps, as the script prints.
-The ten worst setup paths at SS all lie inside the quantizer, at +1.0 to
-+4.0 ps, with 90 to 94% of their delay in cells. The five worst hold paths
-at FF, all at +7.0 ps, are scan inputs of the normalizer's flops, timed in
-``func`` because the scan flop's hold check does not depend on ``scan_en``.
-The figures below are of that estimate and not of the routed block.
+In the same session the timer's own worst slacks were +0.99 ps (setup, SS)
+and +7.03 ps (hold, FF), the first rows of the tables below.
 
-.. list-table:: Setup at SS on R5's clock tree, placement parasitics
+The figures below are of the clock tree with estimated parasitics and not of
+the routed block. The ten worst setup paths at SS all lie inside the
+quantizer's magnitude unit and best-codeword registers, at +1.0 to +4.0 ps,
+with 90 to 94% of their delay in cells. Buffers take 71 to 277 ps of that
+cell delay, most of it on the paths from ``feed_slot`` and ``mag4_gain``,
+because the slot select and the gain comparison each steer a whole 80-bit
+word.
+
+.. list-table:: Setup at SS on R5's clock tree (placement parasitics)
    :header-rows: 1
-   :widths: 5 45 9 9 9 9
+   :widths: 4 34 14 8 6 6 6 22
 
    * - Rank
-     - Start / end (quantizer)
+     - Start / end (``u_quantizer``)
+     - Units
      - Slack (ps)
      - Cell
      - Wire
      - Skew
+     - Next to try
    * - 1
      - ``feed_slot[0]`` / ``mag1_re[0]``
+     - quantizer
      - +1.0
      - 91%
      - 6%
      - 3%
+     - one registered copy of the slot select per half-word
    * - 2
      - ``mag2_im[9]`` / ``mag3_im[38]``
+     - quantizer
      - +1.4
      - 94%
      - 1%
      - 5%
+     - square over two stages, its cycle counted in the result latency
    * - 3
      - ``split_second`` / ``diff_c[79]``
+     - quantizer
      - +1.7
      - 93%
      - 5%
      - 2%
+     - select the replaced entry a cycle ahead, from ``split_first``
+   * - 4
+     - ``split_second`` / ``diff_c[37]``
+     - quantizer
+     - +3.0
+     - 93%
+     - 5%
+     - 2%
+     - as rank 3, the lower half of the same subtraction
+   * - 5
+     - ``feed_slot[0]`` / ``mag1_im[18]``
+     - quantizer
+     - +3.1
+     - 93%
+     - 5%
+     - 2%
+     - as rank 1, the imaginary half
    * - 6
      - ``mag4_gain[24]`` / ``best_c[70]``
+     - quantizer
      - +3.5
      - 90%
      - 8%
      - 2%
+     - register the gain comparison, and load the best registers a cycle later
+   * - 7
+     - ``feed_slot[0]`` / ``mag1_im[15]``
+     - quantizer
+     - +3.5
+     - 93%
+     - 5%
+     - 2%
+     - as rank 1
+   * - 8
+     - ``mag4_gain[24]`` / ``best_c[57]``
+     - quantizer
+     - +3.7
+     - 90%
+     - 8%
+     - 2%
+     - as rank 6
+   * - 9
+     - ``mag4_gain[24]`` / ``best_c[71]``
+     - quantizer
+     - +3.7
+     - 90%
+     - 8%
+     - 2%
+     - as rank 6
+   * - 10
+     - ``mag4_gain[24]`` / ``best_c[58]``
+     - quantizer
+     - +4.0
+     - 90%
+     - 8%
+     - 2%
+     - as rank 6
 
-The other six paths of the ten are further bits of the same four groups.
+The five worst hold paths at FF, all at +7.0 ps, run from one normalizer
+flop's output to the scan input of its neighbour on the chain. They are
+timed in ``func`` because the scan flop's hold check on its scan input does
+not depend on ``scan_en``. Each is about 30 ps of clock-to-output against a
+capture clock that arrives 10 to 20 ps after the launch clock.
+
+.. list-table:: Hold at FF on R5's clock tree (placement parasitics)
+   :header-rows: 1
+   :widths: 4 40 12 8 6 6 6 18
+
+   * - Rank
+     - Start / end (``u_normalizer``)
+     - Units
+     - Slack (ps)
+     - Cell
+     - Wire
+     - Skew
+     - Next to try
+   * - 1
+     - ``store[733]`` / ``store[829]`` (SI)
+     - normalizer
+     - +7.0
+     - 74%
+     - 0%
+     - 26%
+     - stitch each chain in the order of clock arrival, not only of location
+   * - 2
+     - ``store[1109]`` / ``narrow_t[55]`` (SI)
+     - normalizer
+     - +7.0
+     - 75%
+     - 0%
+     - 25%
+     - as rank 1
+   * - 3
+     - ``g_result_level[0].g_csa[0].a[29]`` / ``g_result_level[0].g_csa[0].b[30]`` (SI)
+     - normalizer
+     - +7.0
+     - 71%
+     - 0%
+     - 29%
+     - as rank 1
+   * - 4
+     - ``g_sum_level[0].g_csa[0].a[17]`` / ``g_sum_level[0].g_csa[0].a[14]`` (SI)
+     - normalizer
+     - +7.0
+     - 71%
+     - 0%
+     - 29%
+     - as rank 1
+   * - 5
+     - ``store[955]`` / ``store[283]`` (SI)
+     - normalizer, through a top-level buffer
+     - +7.1
+     - 67%
+     - 0%
+     - 33%
+     - as rank 1; its hold buffer already carries 11.8 ps
+
+In the skew column the launch clock is later than the capture clock for
+every setup path (it costs 14 to 45 ps) and earlier for every hold path.
 
 Failure on bad inputs
 =====================
