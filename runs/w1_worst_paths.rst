@@ -43,7 +43,7 @@ a capture arrival of 298.64 ps and 27.70 ps of reconvergence pessimism::
                0.99   slack (MET)
 
 That is a skew of 350.44 - 298.64 - 27.70 = 24.1 ps, as the script prints.
-In the same session the timer's own worst slacks were +0.99 ps (setup, SS)
+In each corner's session ``report_worst_slack`` gave +0.99 ps (setup, SS)
 and +7.03 ps (hold, FF), the first rows of the tables below.
 
 The figures below are of the clock tree with estimated parasitics and not of
@@ -149,8 +149,8 @@ word.
 
 The five worst hold paths at FF, all at +7.0 ps, run from one normalizer
 flop's output to the scan input of its neighbour on the chain. They are
-timed in ``func`` because the scan flop's hold check on its scan input does
-not depend on ``scan_en``. Each is about 30 ps of clock-to-output against a
+timed in ``func`` because the Liberty of ``SDFHx1_ASAP7_75t_L`` gives the
+scan input an unconditional hold check beside those conditioned on ``SE``. Each is about 30 ps of clock-to-output against a
 capture clock that arrives 10 to 20 ps after the launch clock.
 
 .. list-table:: Hold at FF on R5's clock tree (placement parasitics)
@@ -218,3 +218,18 @@ constraints that hold no clock it stopped with ``worst_paths: 0 hold paths
 found, 5 asked for`` and exit code 1. ``make worst-paths`` with a sign-off
 folder that does not exist stopped at the first corner with
 ``worst-paths: FAIL at SS setup`` and a make error.
+
+Not run
+=======
+
+R5's detailed routing had not finished when this record was written, so
+neither its final layout nor sign-off's parasitics of it existed. The script
+has therefore not run on a routed database, and its worst setup slack at SS
+and worst hold slack at FF have not been compared with sign-off's
+(``setup_slack_func_SS_ns`` and ``hold_slack_func_FF_ns``). That comparison
+needs ``make worst-paths PATHS_FROM=`` with R5's sign-off folder, and the
+tables above are to be replaced by its output. The paths may differ there,
+because routing and the extracted parasitics move slack by several ps.
+Shift mode, the TT corner, setup at FF and hold at SS were not reported. No
+path in the tables touches an SRAM, so none rests on the typical-only SRAM
+views.
