@@ -225,8 +225,8 @@ Not run
 R5's detailed routing had not finished when this record was written, so
 neither its final layout nor sign-off's parasitics of it existed. The script
 has therefore not run on a routed database, and its worst setup slack at SS
-and worst hold slack at FF have not been compared with sign-off's
-(``setup_slack_func_SS_ns`` and ``hold_slack_func_FF_ns``). That comparison
+and worst hold slack at FF have not been compared with sign-off's items
+``setup/func/SS`` and ``hold/func/FF``. That comparison
 needs ``make worst-paths PATHS_FROM=`` with R5's sign-off folder, and the
 tables above are to be replaced by its output. The paths may differ there,
 because routing and the extracted parasitics move slack by several ps.
