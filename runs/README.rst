@@ -371,6 +371,15 @@ that the stage does not give. Each run has a record in this folder.
      - \-
      - 19,175
      - ``h1_hold.rst``
+   * - W1
+     - worst paths by unit, R5 clock tree
+     - +1.0
+     - 0
+     - +7.0
+     - \-
+     - \-
+     - \-
+     - ``w1_worst_paths.rst``
 
 Area is cells and macros. P1 holds ideal clocks and placement parasitics, and
 its hold figure is before hold repair. I1 and P6 to P8 hold ideal clocks and
