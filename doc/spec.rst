@@ -946,23 +946,30 @@ land on tracks.
 Pins
 ----
 
-The pins are placed by edge as listed below.
+The pins are placed by edge as listed below. Each pin is a rectangle on the
+die edge, on the track grid of its layer, which is the layer whose tracks
+run across that edge.
 
 .. list-table::
    :header-rows: 1
-   :widths: 15 85
+   :widths: 12 10 78
 
    * - Edge
+     - Layer
      - Pins
    * - West
+     - M4
      - Snapshot stream (``s_axis_*``), at mid height
    * - East
+     - M4
      - Results (``res_*``) centred at 73% of the height, and the register
        port (``reg_*``) centred at 25%
    * - South
+     - M5
      - ``clk``, ``cfg_clk``, ``rst_n``, ``cfg_rst_n``, ``scan_en``,
        ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
    * - North
+     -
      - None
 
 Every input is captured by a flop next to its pin, and every output is driven
@@ -976,10 +983,12 @@ owns one third of the M7 tracks over the whole block for its
 baseband-to-front-end buses. M7 is vertical with a pitch of 0.064 um. The
 floorplan script covers 32 of every 96 tracks with a routing blockage, as
 stripes 2.016 um wide at a period of 6.144 um. It shifts the stripes to bring
-the reserved share nearest one third and to leave equal ends. In the flow run
-of the placed design the die holds 3,683 M7 tracks, of which 1,228 (33.3%)
-are reserved in 39 stripes. The loss of M7 moves routes between banks, lanes
-and normalizer onto M4 to M6, which the region plan keeps short.
+the reserved share nearest one third, and among equal shares it takes the
+one with the most equal free ends. In the R5 database the die holds 3,645 M7
+tracks, of which 1,215 (33.3%) are reserved in 38 stripes. The first stripe
+starts at track 62, and the last is cut to 31 tracks by the east edge. The
+loss of M7 moves routes between banks, lanes and normalizer onto M4 to M6,
+which the region plan keeps short.
 
 Power grid and IR drop
 ----------------------
