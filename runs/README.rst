@@ -274,8 +274,6 @@ that the stage does not give. Each run has a record in this folder.
      - ``m1_mutants.rst``
    * - L1
      - clock insertion delay of R4
-   * - F2
-     - formal proof of the normalizer's sum-of-squares bound
      - \-
      - \-
      - \-
@@ -292,6 +290,14 @@ that the stage does not give. Each run has a record in this folder.
      - \-
      - 18,547
      - ``ci_timing.rst``
+   * - F2
+     - formal proof of the normalizer's sum-of-squares bound
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
      - ``f2_formal.rst``
 
 Area is cells and macros. P1 holds ideal clocks and placement parasitics, and
