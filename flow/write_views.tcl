@@ -217,22 +217,26 @@ proc read_parasitics {file} {
 
 read_parasitics $spef
 
-# Functional constraints without the input driving cell, whose delay would
-# otherwise enter every arc of the model and count twice at the top.
+# Functional constraints without the input driving cell and the output
+# loads. The driving cell's delay would otherwise enter every arc of the
+# model, and an output load enters the clock-to-output table once through the
+# arrival and again through the table's load axis. The top gives both.
 set sdc_in [open $::env(VIEWS_SDC)]
 set sdc_text [read $sdc_in]
 close $sdc_in
 set kept {}
-set dropped 0
+set dropped [dict create set_driving_cell 0 set_load 0]
 foreach line [split $sdc_text \n] {
-  if {[string match set_driving_cell* [string trim $line]]} {
-    incr dropped
+  if {[regexp {^\s*(\S+)} $line -> command] && [dict exists $dropped $command]} {
+    dict incr dropped $command
     continue
   }
   lappend kept $line
 }
-if {$dropped == 0} {
-  error "write_views: no set_driving_cell line in $::env(VIEWS_SDC)"
+dict for {command count} $dropped {
+  if {$count == 0} {
+    error "write_views: no $command line in $::env(VIEWS_SDC)"
+  }
 }
 set sdc_copy $out/beam_refine_views_$corner.sdc
 set sdc_out [open $sdc_copy w]
@@ -263,7 +267,7 @@ set model_out [open $model w]
 puts $model_out "/*"
 puts $model_out " * beam_refine timing model at $conditions, written by flow/write_views.tcl"
 puts $model_out " * from [file tail $::env(VIEWS_DB)] with [expr {$spef eq "estimate" ? "placement estimates of the parasitics" : "the parasitics [file tail $spef]"}] and the func"
-puts $model_out " * constraints without the input driving cell."
+puts $model_out " * constraints without the input driving cell and the output loads."
 puts $model_out " *"
 puts $model_out " * The SRAM timing views are typical only and serve every corner, so every"
 puts $model_out " * figure that rests on an SRAM (its read paths and its clock pins' load on"
