@@ -100,6 +100,7 @@ set worst       0
 set worst_name  ""
 set registers   0
 set over        {}
+set every       {}
 foreach inst [$block getInsts] {
   if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
     continue
@@ -126,6 +127,7 @@ foreach inst [$block getInsts] {
       continue
     }
     set loads [net_loads $net 0]
+    lappend every [list $loads "$name/[[$iterm getMTerm] getName]"]
     if {$loads > $worst} {
       set worst $loads
       set worst_name "$name/[[$iterm getMTerm] getName]"
@@ -157,6 +159,16 @@ foreach pattern $patterns {
 if {[llength $empty] > 0} {
   puts "$check: FAIL no register matches [join $empty {, }]"
   exit 1
+}
+
+# Every register output with its loads, when CHECK_LOADS_FILE names a file
+if {[info exists env(CHECK_LOADS_FILE)] && $env(CHECK_LOADS_FILE) ne ""} {
+  set loads_out [open $env(CHECK_LOADS_FILE) w]
+  puts $loads_out [format "%5s  %s" loads "register output (limit $load_limit)"]
+  foreach entry [lsort -integer -decreasing -index 0 [lsort -index 1 $every]] {
+    puts $loads_out [format "%5d  %s" {*}$entry]
+  }
+  close $loads_out
 }
 
 puts "FIGURE max_register_loads $worst"

@@ -87,8 +87,16 @@ proc load_design {name} {
     set_propagated_clock [all_clocks]
   }
 
+  # The sign-off extractor writes its own hierarchy divider, which the
+  # reader must use.
   if {$spef ne ""} {
+    set divider [lindex [exec grep -m1 {^\*DIVIDER} $spef] 1]
+    if {$divider eq ""} {
+      check_fail $name "no divider line in $spef"
+    }
+    sta::set_path_divider $divider
     read_spef $spef
+    sta::set_path_divider /
     set parasitics "SPEF [file tail $spef]"
   } else {
     source $flow_home/platforms/asap7/setRC.tcl

@@ -17,7 +17,7 @@ FLOW_RESULTS   = $(FLOW_WORK)/results/asap7/beam_refine/base
 ORFS           = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
                  WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
-.PHONY: synth floorplan place cts route final eco views check-floorplan check-routed flow-clean
+.PHONY: synth floorplan place cts route final eco views views-check check-floorplan check-routed flow-clean
 
 # Stages whose input files changed in content are removed first; the rest are
 # kept whatever their dates.
@@ -53,27 +53,70 @@ route: cts
 final: route
 	$(ORFS) finish
 
-# Hand-off views of the routed block (the ECO's when there is one), after
-# make final. Each corner's model is written in a session of its own. The
-# target does not call the flow, because ORFS merges the GDS again on every
-# call of its finish target, even with nothing changed.
-VIEWS      = $(FLOW_WORK)/views
-VIEWS_FROM = $(firstword $(wildcard $(ECO_RESULTS)/6_final.odb) $(FLOW_RESULTS)/6_final.odb)
+# Hand-off views of the routed block (the ECO's when there is one) with the
+# parasitics of the sign-off run, after make signoff. Each corner's model is
+# written in a session of its own, and every view is checked against the
+# database before the target passes. The target does not call the flow,
+# because ORFS merges the GDS again on every call of its finish target, even
+# with nothing changed. VIEWS_FROM and VIEWS_PARASITICS can name another
+# run's database and parasitics folder, and VIEWS_PARASITICS=estimate takes
+# placement estimates for a trial on an unrouted database.
+SIGNOFF_OUT      ?= build/signoff
+STA              ?= sta
+VIEWS             = $(FLOW_WORK)/views
+VIEWS_FROM       ?= $(firstword $(wildcard $(ECO_RESULTS)/6_final.odb) $(FLOW_RESULTS)/6_final.odb)
+VIEWS_PARASITICS ?= $(SIGNOFF_OUT)/beam_refine/parasitics
+VIEWS_CORNERS     = SS FF
+VIEWS_SDC         = $(abspath constraints/beam_refine_func.sdc)
+VIEWS_OPENROAD    = $(OPENROAD) -no_init -threads $(NUM_CORES) -exit
+views_spef        = $(if $(filter estimate,$(VIEWS_PARASITICS)),estimate,$(VIEWS_PARASITICS)/$(1).spef)
 
 views:
-	test -e $(VIEWS_FROM) || (echo "views: no routed database $(VIEWS_FROM)"; exit 1)
-	rm -rf $(VIEWS)
-	mkdir -p $(VIEWS)
-	for corner in slow fast; do \
-	  VIEWS_DB=$(VIEWS_FROM) VIEWS_SPEF=$(basename $(VIEWS_FROM)).spef VIEWS_SDC=$(abspath constraints/beam_refine_func.sdc) \
-	  VIEWS_CORNER=$$corner VIEWS_OUT=$(VIEWS) FLOW_HOME=$(FLOW_HOME) \
-	    $(OPENROAD) -no_init -exit flow/write_views.tcl > $(VIEWS)/write_views_$$corner.log 2>&1 \
-	    || (tail -20 $(VIEWS)/write_views_$$corner.log; exit 1); \
+	@for file in $(VIEWS_FROM) $(basename $(VIEWS_FROM)).gds $(filter-out estimate,$(foreach corner,$(VIEWS_CORNERS),$(call views_spef,$(corner)))); do \
+	  test -r $$file || { echo "views: cannot read $$file"; exit 1; }; \
 	done
+	rm -rf $(VIEWS)
+	mkdir -p $(VIEWS)/logs
+	VIEWS_STEP=abstract VIEWS_DB=$(VIEWS_FROM) VIEWS_OUT=$(VIEWS) FLOW_HOME=$(FLOW_HOME) \
+	  $(VIEWS_OPENROAD) flow/write_views.tcl > $(VIEWS)/logs/abstract.log 2>&1 \
+	  || { tail -20 $(VIEWS)/logs/abstract.log; exit 1; }
+	$(foreach corner,$(VIEWS_CORNERS),\
+	  VIEWS_STEP=$(corner) VIEWS_DB=$(VIEWS_FROM) VIEWS_SPEF=$(call views_spef,$(corner)) VIEWS_SDC=$(VIEWS_SDC) \
+	  VIEWS_OUT=$(VIEWS) FLOW_HOME=$(FLOW_HOME) \
+	    $(VIEWS_OPENROAD) flow/write_views.tcl > $(VIEWS)/logs/model_$(corner).log 2>&1 \
+	    || { tail -20 $(VIEWS)/logs/model_$(corner).log; exit 1; };)
+	$(foreach corner,$(VIEWS_CORNERS),$(if $(filter estimate,$(VIEWS_PARASITICS)),,\
+	  cp $(call views_spef,$(corner)) $(VIEWS)/beam_refine_$(corner).spef;))
 	cp $(basename $(VIEWS_FROM)).gds $(VIEWS)/beam_refine.gds
-	cp $(basename $(VIEWS_FROM)).v $(VIEWS)/beam_refine.v
-	cp $(basename $(VIEWS_FROM)).spef $(VIEWS)/beam_refine.spef
 	cp constraints/beam_refine_func.sdc constraints/beam_refine_shift.sdc $(VIEWS)/
+	$(MAKE) --no-print-directory views-check
+
+# Checks of the views and the two reports of the hand-off, each with its log.
+# Every check runs, and the target fails if any failed.
+views-check:
+	@status=0; \
+	run() { name=$$1; shift; \
+	  if "$$@" > $(VIEWS)/logs/$$name.log 2>&1; then result=PASS; else result=FAIL; status=1; fi; \
+	  echo "views: $$name $$result $$(grep -E '^[a-z_]+: (PASS|FAIL)' $(VIEWS)/logs/$$name.log | tail -1)"; }; \
+	run lef $(OPENROAD) -python -exit checks/views_lef.py --lef $(VIEWS)/beam_refine.lef --db $(VIEWS_FROM); \
+	run netlist $(OPENROAD) -python -exit checks/views_netlist.py --db $(VIEWS_FROM) \
+	  --timing $(VIEWS)/beam_refine.v --lvs $(VIEWS)/beam_refine_lvs.v; \
+	$(foreach corner,$(VIEWS_CORNERS),\
+	  rm -f $(VIEWS)/logs/flat_$(corner).txt; \
+	  run flat_$(corner) env CHECK_STEP=flat CHECK_CORNER=$(corner) CHECK_SDC=$(VIEWS_SDC) CHECK_SLACKS=$(VIEWS)/logs/flat_$(corner).txt \
+	    CHECK_DB=$(VIEWS_FROM) CHECK_SPEF=$(call views_spef,$(corner)) FLOW_HOME=$(FLOW_HOME) \
+	    $(VIEWS_OPENROAD) checks/views_liberty.tcl; \
+	  run liberty_$(corner) env CHECK_STEP=model CHECK_CORNER=$(corner) CHECK_SDC=$(VIEWS_SDC) CHECK_SLACKS=$(VIEWS)/logs/flat_$(corner).txt \
+	    CHECK_LIB=$(VIEWS)/beam_refine_$(corner).lib CHECK_NETLIST=$(VIEWS)/beam_refine.v FLOW_HOME=$(FLOW_HOME) \
+	    $(STA) -no_init -exit checks/views_liberty.tcl;) \
+	run stage_slack env CHECK_DB=$(VIEWS_FROM) CHECK_SPEF=$(filter-out estimate,$(call views_spef,SS)) FLOW_HOME=$(FLOW_HOME) \
+	  $(VIEWS_OPENROAD) checks/stage_slack.tcl; \
+	grep -v -E '^(OpenROAD|Features|This program|Components|\[)' $(VIEWS)/logs/stage_slack.log > $(VIEWS)/stage_slack.rpt; \
+	rm -f $(VIEWS)/logs/fanout_loads.txt; \
+	run fanout env CHECK_DB=$(VIEWS_FROM) CHECK_LOADS_FILE=$(VIEWS)/logs/fanout_loads.txt $(VIEWS_OPENROAD) checks/fanout.tcl; \
+	grep -v -E '^(OpenROAD|Features|This program|Components|\[)' $(VIEWS)/logs/fanout.log > $(VIEWS)/fanout.rpt; \
+	cat $(VIEWS)/logs/fanout_loads.txt >> $(VIEWS)/fanout.rpt; \
+	exit $$status
 
 # ECO on the routed block: slew and scan-port hold repair, an incremental
 # route, and the flow's final report and GDS as the variant "eco"
