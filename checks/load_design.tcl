@@ -90,11 +90,10 @@ proc load_design {name} {
   # The sign-off extractor writes its own hierarchy divider, which the
   # reader must use.
   if {$spef ne ""} {
-    set divider [lindex [exec grep -m1 {^\*DIVIDER} $spef] 1]
-    if {$divider eq ""} {
+    if {[catch {exec grep -m1 {^\*DIVIDER} $spef} divider_line] || [llength $divider_line] != 2} {
       check_fail $name "no divider line in $spef"
     }
-    sta::set_path_divider $divider
+    sta::set_path_divider [lindex $divider_line 1]
     read_spef $spef
     sta::set_path_divider /
     set parasitics "SPEF [file tail $spef]"
