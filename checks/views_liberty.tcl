@@ -336,6 +336,25 @@ if {[llength $no_cap] > 0} {
   lappend problems "[llength $no_cap] inputs without capacitance ([lrange $no_cap 0 4])"
 }
 
+# Every output's clock-to-output arc must be a table in load, which is the
+# output drive that the top sees.
+set model_in [open $::env(CHECK_LIB)]
+set model_text [read $model_in]
+close $model_in
+set no_drive {}
+foreach port [all_outputs] {
+  set port [get_full_name $port]
+  set start [string first "pin(\"$port\")" $model_text]
+  set end [string first "pin(" $model_text [expr {$start + 4}]]
+  set group [string range $model_text $start [expr {$end < 0 ? "end" : $end - 1}]]
+  if {$start < 0 || ![regexp {timing_type\s*:\s*rising_edge;} $group] || ![regexp {cell_rise\(template_} $group]} {
+    lappend no_drive $port
+  }
+}
+if {[llength $no_drive] > 0} {
+  lappend problems "[llength $no_drive] outputs without a clock-to-output table in load ([lrange $no_drive 0 4])"
+}
+
 # -----------------------------------------------------------------------------
 # Slack at each port
 # -----------------------------------------------------------------------------
