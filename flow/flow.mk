@@ -17,7 +17,7 @@ FLOW_RESULTS   = $(FLOW_WORK)/results/asap7/beam_refine/base
 ORFS           = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
                  WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
-.PHONY: synth floorplan place cts route final eco views views-check check-floorplan check-routed flow-clean
+.PHONY: synth floorplan place cts route final eco views views-write views-abstract views-check check-floorplan check-routed flow-clean
 
 # Stages whose input files changed in content are removed first; the rest are
 # kept whatever their dates.
@@ -60,7 +60,8 @@ final: route
 # because ORFS merges the GDS again on every call of its finish target, even
 # with nothing changed. VIEWS_FROM and VIEWS_PARASITICS can name another
 # run's database and parasitics folder, and VIEWS_PARASITICS=estimate takes
-# placement estimates for a trial on an unrouted database.
+# placement estimates for a trial on an unrouted database. The sessions are
+# independent of each other, so make -j runs them side by side.
 SIGNOFF_OUT      ?= build/signoff
 STA              ?= sta
 VIEWS             = $(FLOW_WORK)/views
@@ -69,6 +70,7 @@ VIEWS_PARASITICS ?= $(SIGNOFF_OUT)/beam_refine/parasitics
 VIEWS_CORNERS     = SS FF
 VIEWS_SDC         = $(abspath constraints/beam_refine_func.sdc)
 VIEWS_OPENROAD    = $(OPENROAD) -no_init -threads $(NUM_CORES) -exit
+VIEWS_CHECKS      = lef netlist $(addprefix liberty_,$(VIEWS_CORNERS)) stage_slack fanout
 views_spef        = $(if $(filter estimate,$(VIEWS_PARASITICS)),estimate,$(VIEWS_PARASITICS)/$(1).spef)
 
 views:
@@ -77,46 +79,73 @@ views:
 	done
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)/logs
-	VIEWS_STEP=abstract VIEWS_DB=$(VIEWS_FROM) VIEWS_OUT=$(VIEWS) FLOW_HOME=$(FLOW_HOME) \
-	  $(VIEWS_OPENROAD) flow/write_views.tcl > $(VIEWS)/logs/abstract.log 2>&1 \
-	  || { tail -20 $(VIEWS)/logs/abstract.log; exit 1; }
-	$(foreach corner,$(VIEWS_CORNERS),\
-	  VIEWS_STEP=$(corner) VIEWS_DB=$(VIEWS_FROM) VIEWS_SPEF=$(call views_spef,$(corner)) VIEWS_SDC=$(VIEWS_SDC) \
-	  VIEWS_OUT=$(VIEWS) FLOW_HOME=$(FLOW_HOME) \
-	    $(VIEWS_OPENROAD) flow/write_views.tcl > $(VIEWS)/logs/model_$(corner).log 2>&1 \
-	    || { tail -20 $(VIEWS)/logs/model_$(corner).log; exit 1; };)
+	$(MAKE) --no-print-directory views-write
+	$(MAKE) --no-print-directory views-check
+
+views-write: views-abstract $(addprefix views-model-,$(VIEWS_CORNERS))
 	$(foreach corner,$(VIEWS_CORNERS),$(if $(filter estimate,$(VIEWS_PARASITICS)),,\
 	  cp $(call views_spef,$(corner)) $(VIEWS)/beam_refine_$(corner).spef;))
 	cp $(basename $(VIEWS_FROM)).gds $(VIEWS)/beam_refine.gds
 	cp constraints/beam_refine_func.sdc constraints/beam_refine_shift.sdc $(VIEWS)/
-	$(MAKE) --no-print-directory views-check
 
-# Checks of the views and the two reports of the hand-off, each with its log.
-# Every check runs, and the target fails if any failed.
-views-check:
+views-abstract:
+	VIEWS_STEP=abstract VIEWS_DB=$(VIEWS_FROM) VIEWS_OUT=$(VIEWS) FLOW_HOME=$(FLOW_HOME) \
+	  $(VIEWS_OPENROAD) flow/write_views.tcl > $(VIEWS)/logs/abstract.log 2>&1 \
+	  || { tail -20 $(VIEWS)/logs/abstract.log; exit 1; }
+
+views-model-%:
+	VIEWS_STEP=$* VIEWS_DB=$(VIEWS_FROM) VIEWS_SPEF=$(call views_spef,$*) VIEWS_SDC=$(VIEWS_SDC) \
+	  VIEWS_OUT=$(VIEWS) FLOW_HOME=$(FLOW_HOME) \
+	  $(VIEWS_OPENROAD) flow/write_views.tcl > $(VIEWS)/logs/model_$*.log 2>&1 \
+	  || { tail -20 $(VIEWS)/logs/model_$*.log; exit 1; }
+
+# Checks of the views and the two reports of the hand-off. Each check leaves
+# its verdict in its log folder, so that every check runs, and the target
+# fails if any failed or left no verdict.
+views-check: $(addprefix views-check-,$(VIEWS_CHECKS))
 	@status=0; \
-	run() { name=$$1; shift; \
-	  if "$$@" > $(VIEWS)/logs/$$name.log 2>&1; then result=PASS; else result=FAIL; status=1; fi; \
-	  echo "views: $$name $$result $$(grep -E '^[a-z_]+: (PASS|FAIL)' $(VIEWS)/logs/$$name.log | tail -1)"; }; \
-	run lef $(OPENROAD) -python -exit checks/views_lef.py --lef $(VIEWS)/beam_refine.lef --db $(VIEWS_FROM); \
-	run netlist $(OPENROAD) -python -exit checks/views_netlist.py --db $(VIEWS_FROM) \
-	  --timing $(VIEWS)/beam_refine.v --lvs $(VIEWS)/beam_refine_lvs.v; \
-	$(foreach corner,$(VIEWS_CORNERS),\
-	  rm -f $(VIEWS)/logs/flat_$(corner).txt; \
-	  run flat_$(corner) env CHECK_STEP=flat CHECK_CORNER=$(corner) CHECK_SDC=$(VIEWS_SDC) CHECK_SLACKS=$(VIEWS)/logs/flat_$(corner).txt \
-	    CHECK_DB=$(VIEWS_FROM) CHECK_SPEF=$(call views_spef,$(corner)) FLOW_HOME=$(FLOW_HOME) \
-	    $(VIEWS_OPENROAD) checks/views_liberty.tcl; \
-	  run liberty_$(corner) env CHECK_STEP=model CHECK_CORNER=$(corner) CHECK_SDC=$(VIEWS_SDC) CHECK_SLACKS=$(VIEWS)/logs/flat_$(corner).txt \
-	    CHECK_LIB=$(VIEWS)/beam_refine_$(corner).lib CHECK_NETLIST=$(VIEWS)/beam_refine.v FLOW_HOME=$(FLOW_HOME) \
-	    $(STA) -no_init -exit checks/views_liberty.tcl;) \
-	run stage_slack env CHECK_DB=$(VIEWS_FROM) CHECK_SPEF=$(filter-out estimate,$(call views_spef,SS)) FLOW_HOME=$(FLOW_HOME) \
-	  $(VIEWS_OPENROAD) checks/stage_slack.tcl; \
-	grep -v -E '^(OpenROAD|Features|This program|Components|\[)' $(VIEWS)/logs/stage_slack.log > $(VIEWS)/stage_slack.rpt; \
-	rm -f $(VIEWS)/logs/fanout_loads.txt; \
-	run fanout env CHECK_DB=$(VIEWS_FROM) CHECK_LOADS_FILE=$(VIEWS)/logs/fanout_loads.txt $(VIEWS_OPENROAD) checks/fanout.tcl; \
-	grep -v -E '^(OpenROAD|Features|This program|Components|\[)' $(VIEWS)/logs/fanout.log > $(VIEWS)/fanout.rpt; \
-	cat $(VIEWS)/logs/fanout_loads.txt >> $(VIEWS)/fanout.rpt; \
+	for name in $(VIEWS_CHECKS); do \
+	  result=$$(cat $(VIEWS)/logs/$$name.result 2>/dev/null || echo "FAIL no verdict"); \
+	  echo "views: $$name $$result"; \
+	  case "$$result" in PASS*) ;; *) status=1 ;; esac; \
+	done; \
 	exit $$status
+
+views_verdict = if $(2) > $(VIEWS)/logs/$(1).log 2>&1; then echo PASS > $(VIEWS)/logs/$(1).result; \
+	  else echo FAIL > $(VIEWS)/logs/$(1).result; fi; \
+	  grep -E '^[a-z_]+: (PASS|FAIL)' $(VIEWS)/logs/$(1).log | tail -1 >> $(VIEWS)/logs/$(1).result; \
+	  tr '\n' ' ' < $(VIEWS)/logs/$(1).result > $(VIEWS)/logs/$(1).verdict; mv $(VIEWS)/logs/$(1).verdict $(VIEWS)/logs/$(1).result
+
+views-check-lef:
+	@rm -f $(VIEWS)/logs/lef.result
+	@$(call views_verdict,lef,$(OPENROAD) -python -exit checks/views_lef.py --lef $(VIEWS)/beam_refine.lef --db $(VIEWS_FROM))
+
+views-check-netlist:
+	@rm -f $(VIEWS)/logs/netlist.result
+	@$(call views_verdict,netlist,$(OPENROAD) -python -exit checks/views_netlist.py --db $(VIEWS_FROM) \
+	  --timing $(VIEWS)/beam_refine.v --lvs $(VIEWS)/beam_refine_lvs.v)
+
+views-check-liberty_%:
+	@rm -f $(VIEWS)/logs/liberty_$*.result $(VIEWS)/logs/flat_$*.txt
+	@$(call views_verdict,flat_$*,env CHECK_STEP=flat CHECK_CORNER=$* CHECK_SDC=$(VIEWS_SDC) \
+	  CHECK_SLACKS=$(VIEWS)/logs/flat_$*.txt CHECK_DB=$(VIEWS_FROM) CHECK_SPEF=$(call views_spef,$*) FLOW_HOME=$(FLOW_HOME) \
+	  $(VIEWS_OPENROAD) checks/views_liberty.tcl)
+	@$(call views_verdict,liberty_$*,env CHECK_STEP=model CHECK_CORNER=$* CHECK_SDC=$(VIEWS_SDC) \
+	  CHECK_SLACKS=$(VIEWS)/logs/flat_$*.txt CHECK_LIB=$(VIEWS)/beam_refine_$*.lib CHECK_NETLIST=$(VIEWS)/beam_refine.v \
+	  FLOW_HOME=$(FLOW_HOME) $(STA) -no_init -exit checks/views_liberty.tcl)
+
+views-check-stage_slack:
+	@rm -f $(VIEWS)/logs/stage_slack.result
+	@$(call views_verdict,stage_slack,env CHECK_DB=$(VIEWS_FROM) CHECK_SPEF=$(filter-out estimate,$(call views_spef,SS)) \
+	  FLOW_HOME=$(FLOW_HOME) $(VIEWS_OPENROAD) checks/stage_slack.tcl)
+	@grep -v -E '^(OpenROAD|Features|This program|Components|\[)' $(VIEWS)/logs/stage_slack.log > $(VIEWS)/stage_slack.rpt
+
+views-check-fanout:
+	@rm -f $(VIEWS)/logs/fanout.result $(VIEWS)/logs/fanout_loads.txt
+	@$(call views_verdict,fanout,env CHECK_DB=$(VIEWS_FROM) CHECK_LOADS_FILE=$(VIEWS)/logs/fanout_loads.txt \
+	  $(VIEWS_OPENROAD) checks/fanout.tcl)
+	@grep -v -E '^(OpenROAD|Features|This program|Components|\[)' $(VIEWS)/logs/fanout.log > $(VIEWS)/fanout.rpt
+	@cat $(VIEWS)/logs/fanout_loads.txt >> $(VIEWS)/fanout.rpt 2>/dev/null || true
 
 # ECO on the routed block: slew and scan-port hold repair, an incremental
 # route, and the flow's final report and GDS as the variant "eco"
