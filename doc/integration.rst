@@ -32,53 +32,208 @@ below.
    * - L1
      - Clock insertion delay measured on R4 with the parasitics of X7
        (section 5)
+   * - R5
+     - Routed database of a clean rebuild of commit a649182, with the same
+       flow and settings as R4, and its sign-off run
+   * - V1
+     - ``make views`` on R5's clock-tree database with placement
+       parasitics (section 1)
 
 Views
 =====
 
-The hand-off views are written by ``make views`` from the routed database
-that was signed off. They are listed below.
+The hand-off views are written by ``make views`` into ``build/flow/views``
+from the routed database that was signed off and the parasitics that the
+sign-off run extracted from it. They are listed below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 76
+   :widths: 24 26 50
 
    * - View
+     - File
      - Content
    * - Layout (GDS)
-     - The whole block. The six SRAM instances refer to cells without
-       layout, because the kit's SRAM views are abstracts only.
+     - ``beam_refine.gds``
+     - The whole block, as the flow wrote it beside the routed database. The
+       six SRAM instances refer to cells without layout, because the kit's
+       SRAM views are abstracts only.
    * - Abstract (LEF)
-     - Outline, signal pins on M4 and M5, supply pins on M9, and
-       obstructions over the layers that the block uses. The M7 stripes of
-       section 3 are left open for the top level's router.
+     - ``beam_refine.lef``
+     - Outline, signal pins on M4 and M5 (section 2), supply pins on M9
+       (section 4) and obstructions. M1 to M6 and M8 are obstructed over the
+       whole block. M7 is obstructed only between the reserved stripes
+       (section 3), which stay open for the top level's router. M9 is
+       obstructed only beside and beyond the supply straps, so that the top's
+       vias can land on them.
    * - Timing models (Liberty)
-     - One model at SS (0.63 V, 100 C) and one at FF (0.77 V, 0 C). Each
-       corner is written in an OpenROAD session of its own, because with
-       both corners loaded the fast model takes the slow clock-to-output
-       delays. The models carry the clock
-       tree's insertion delay with a source latency of 0. They are written
-       from the functional constraints without the input driving cell,
-       whose delay the top counts itself.
+     - ``beam_refine_SS.lib``, ``beam_refine_FF.lib``
+     - One model of ``func`` at SS (0.63 V, 100 C) and one at FF (0.77 V,
+       0 C), each with the setup and hold of every input, the clock to
+       output of every output against its clock, input capacitances, output
+       drive tables in load, and the clock tree's insertion delay
    * - Netlist for timing
+     - ``beam_refine.v``
      - Verilog of the routed block, without supply pins and without
        physical cells
    * - Netlist for LVS
+     - ``beam_refine_lvs.v``
      - Verilog of the routed block with its supply pins and its physical
        cells (taps, fill and decaps)
    * - Parasitics (SPEF)
-     - The extraction of the sign-off run. The kit has one set of
-       extraction rules, so the same parasitics serve every corner.
+     - ``beam_refine_SS.spef``, ``beam_refine_FF.spef``
+     - The sign-off run's extraction at each corner
    * - Constraints (SDC)
+     - ``beam_refine_func.sdc``, ``beam_refine_shift.sdc``
      - The ``func`` and ``shift`` modes as signed off. They take the clock's
        mean arrival at the registers from a Tcl file of the installed
        sign-off command, so they are read where that command is installed.
    * - Stage-slack report
-     - Worst setup slack of each pipeline stage, from the own check
-       stage_slack
+     - ``stage_slack.rpt``
+     - Worst setup slack of each stage of the multiply, reduction and
+       reciprocal-square-root pipeline at SS, and their spread against
+       188 ps, from the own check stage_slack
    * - Fanout report
-     - Loads of the lane-operand and enable registers, from the own check
-       fanout
+     - ``fanout.rpt``
+     - Loads after routing of every register that feeds the lane operands
+       or the sequencer's enables, against 24, from the own check fanout
+
+How the views are made
+----------------------
+
+``make views`` takes the ECO's routed database when there is one and the
+flow's otherwise, and the parasitics of the last sign-off run
+(``build/signoff/beam_refine/parasitics``). ``VIEWS_FROM`` and
+``VIEWS_PARASITICS`` name another database and parasitics folder. The
+abstract and both netlists come from ``flow/write_views.tcl`` in one
+OpenROAD session. The tool's abstract obstructs every layer that the block
+occupies over the whole die, so the script opens M7 over the block's own M7
+obstructions, which are the reserved stripes, and M9 over the supply pins.
+
+Each timing model is written by ``flow/write_views.tcl`` in an OpenROAD
+session of its own, because with both corners loaded the fast model takes
+the slow clock-to-output delays. The session reads the corner's Liberty, the
+database and the corner's SPEF, then the ``func`` constraints with the clock
+tree marked built and clocks propagated, and the SPEF again, as sign-off
+does. Two kinds of line are left out of the constraints. The input driving
+cell would enter every arc of the model, the clock port's included, and
+count twice at the top. An output load enters the clock-to-output table once
+through the arrival and again through the table's load axis (28 ps too much
+at 10 fF on the clock-tree database of R5). The source latency is set to 0,
+so the models carry the tree's insertion delay alone. The tool sets the
+constraints' derates aside while it writes, so every value is nominal. A
+comment at the head of each model states this, and that the figures resting
+on the typical-only SRAM views are estimates.
+
+A top that times the block by its models must propagate its clock. With an
+ideal clock OpenSTA takes the model's clock tree paths out of every arc, and
+the insertion delay is then lost.
+
+Checks of the views
+-------------------
+
+``make views`` checks every view against the database before it passes, with
+the own checks listed below. Each check fails when it cannot run, and its log
+is kept in ``build/flow/views/logs``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Check
+     - Compares
+   * - ``checks/views_lef.py``
+     - The abstract's size, name and pins against the database, each pin by
+       name, direction, layer and rectangle. Every signal pin must lie on the
+       edge and layer of the specification, and the supply pins must be the
+       database's M9 straps. M1 to M6 and M8 must be obstructed over the
+       whole block, M7 everywhere but inside the reserved stripes, and M9
+       nowhere over a supply pin.
+   * - ``checks/views_netlist.py``
+     - The instance count of each cell and the port bits and directions of
+       both netlists against the database. The timing netlist is compared
+       without the physical cells and the supply pins.
+   * - ``checks/views_liberty.tcl``
+     - Each model against flat timing of the database with the same
+       corner's SPEF, port by port, within the tolerance of section 1.3
+   * - ``checks/stage_slack.tcl``
+     - The stage-slack spread against 188 ps, with the SS parasitics
+   * - ``checks/fanout.tcl``
+     - The loads of every operand and enable register against 24
+
+Timing model tolerance
+----------------------
+
+The check of a model loads it into a wrapper that has the block's ports, with
+the corner's Liberty, and reads the ``func`` constraints with their port
+budgets, loads, driving cells and derates. A budget counts from the clock's
+mean arrival at the block's registers (*M*), so every input delay grows by
+*M* and every output delay shrinks by it, which the top must also do. *M* is
+taken from the flat timing of the same corner. Flat timing is the block's
+database with the corner's sign-off SPEF and the same constraints, timed as
+in sign-off. Both give the worst setup and hold slack through each port.
+
+The two cannot agree exactly, because the model holds no derate. The
+constraints derate every delay inside the block by *d* = 5%, late paths up
+and early paths down, and the top applies the same derate to the model's
+clock-to-output arcs, which are cell delays, but not to its setup and hold
+values, which are checks. No reconvergence credit applies between the
+register that the budgets refer to and a port's register, in either timing.
+At an input with the capture latency *L* and the data delay *D* of its worst
+path, the flat launch counts from the reference register's late arrival and
+the data's late delay and captures at the register's early arrival, while
+the model counts from *M* and holds *D* and *L* nominal. The model's slack is
+then better by about *d* (*M* + *L* + *D*) for setup, and likewise for hold
+with the early data delay and the late capture. At an output, the
+clock-to-output path is derated alike in both, and only the reference
+differs. The flat required time counts from the reference register's late
+arrival for setup and its early arrival for hold, and the model's from *M*,
+so the model's slack differs by about *d M*.
+
+The tolerance of a port's slack is therefore *d* (*M* + *L* + *D*) + 10 ps at
+an input and *d M* + 10 ps at an output, with *L* and *D* of that port's worst
+path in flat timing. The 10 ps cover what the model approximates: each pin's
+wire is a lumped capacitance at the top, which changes the delay of the
+driving cell there by a few ps, the clock-to-output table is interpolated in
+load, and one clock-to-output value serves both setup and hold. The reset
+pins ``rst_n`` and ``cfg_rst_n`` are listed but not compared. Inside the
+block they are bounded by ``set_max_delay -ignore_clock_latency``, which a
+setup arc of a model cannot carry, and the top gives them no timing relation
+to a clock (section 6).
+
+Run V1 checked the models of R5's clock-tree database with placement
+parasitics, because the routed database and its sign-off parasitics were not
+yet made. Its largest differences, model less flat, are listed below in ps,
+each with the tolerance of its port. The residual is the largest difference
+beyond the derate term, which is the model's own error. The figures of the
+routed block are not yet measured.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 17 17 17 17 20
+
+   * - Corner
+     - Input setup
+     - Input hold
+     - Output setup
+     - Output hold
+     - Residual
+   * - SS
+     - +50.0 (55.7)
+     - +50.5 (54.7)
+     - -21.3 (27.6)
+     - -11.3 (27.6)
+     - 8.8
+   * - FF
+     - +34.4 (38.1)
+     - +26.8 (37.7)
+     - -17.9 (21.1)
+     - -3.5 (21.1)
+     - 6.7
+
+Because the model is better than flat timing at the block's inputs, a top
+timed by the models must keep *d* (*M* + *L* + *D*) of margin at the block's
+inputs, 45.7 ps at SS in V1, or be timed flat.
 
 Outline and pins
 ================
@@ -86,8 +241,8 @@ Outline and pins
 Outline
 -------
 
-The outline was frozen at RTL freeze. Its figures, read from the R4 database,
-are listed below.
+The outline was frozen at RTL freeze. Its figures, read from the R4 database
+and the same in R5, are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -118,7 +273,9 @@ track grid. The pins on the south edge are M5 rectangles 0.024 um wide that
 reach 0.192 um into the die, on the M5 track grid. The north edge has no
 pin. Positions are pin centres,
 measured from the die's south-west corner, and were read from the R4
-database.
+database. R5 places every pin at the same position, and the abstract of V1
+holds each pin on its layer and edge with the database's rectangle (own check
+views_lef).
 
 The west edge holds the snapshot stream, listed below from south to north. A
 bus is placed with its lowest bit first.
@@ -311,7 +468,7 @@ x = 0.016 um, which gives 3,645 tracks across the die. The top level owns 32
 of every 96 tracks over the whole block for its baseband-to-front-end buses.
 The floorplan script writes these stripes as M7 routing obstructions over the
 full height of the die, and the abstract leaves them open. The pattern in the
-R4 database is listed below.
+R4 and R5 databases is listed below.
 
 .. list-table::
    :header-rows: 1
@@ -325,6 +482,8 @@ R4 database is listed below.
      - 32 tracks, 2.016 um from edge to edge of the outer wires
    * - Period
      - 96 tracks, 6.144 um
+   * - Offset
+     - Stripe 0 starts at track 62, 3.968 um from the die's west edge
    * - Stripe *n*, *n* = 0 to 37
      - Tracks 62 + 96\ *n* to 93 + 96\ *n*, x from 3.968 + 6.144\ *n* to
        5.984 + 6.144\ *n* um
@@ -339,7 +498,9 @@ stripe, belong to the block. Each band between two stripes carries one M7
 supply strap of the block, 0.288 um wide, with VSS and VDD in alternate
 bands, and the block's own M7 signal wires. After routing, no wire of the
 block lies in a stripe (own floorplan check on R4). A top-level wire in a
-stripe connects to nothing in the block.
+stripe connects to nothing in the block. The abstract obstructs M7 only in
+the bands between the stripes and west of the first, so the top's router
+sees every reserved track free (section 1).
 
 Power pins
 ==========
@@ -865,7 +1026,9 @@ The limits of what was checked, as of X7, are listed below.
        the cells' pins, and no device was extracted.
      - X7
    * - Timing models
-     - The Liberty models are abstracts of the routed block. Their tolerance
-       against the timing of the full netlist is given in the run record of
-       the views.
-     -
+     - The Liberty models are of ``func`` only, at SS and FF, and hold no
+       derate. Against flat timing they are better at the inputs by the
+       derate on the clock and data delays inside (section 1.3). The views
+       of the routed R5 with its sign-off parasitics are not yet made, so
+       the figures of section 1.3 are of the clock-tree database.
+     - V1

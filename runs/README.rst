@@ -299,6 +299,15 @@ that the stage does not give. Each run has a record in this folder.
      - \-
      - \-
      - ``f2_formal.rst``
+   * - V1
+     - hand-off views of R5's clock tree, placement parasitics
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``v1_views.rst``
 
 Area is cells and macros. P1 holds ideal clocks and placement parasitics, and
 its hold figure is before hold repair. I1 holds ideal clocks and placement

@@ -1,0 +1,161 @@
+=========================================
+V1: hand-off views of R5's clock tree
+=========================================
+
+V1 ran ``make -j4 views`` at commit 4e26a1a on the clock-tree database of
+R5 (``4_cts.odb``, copied from the rebuild), with placement estimates of the
+parasitics (``VIEWS_PARASITICS=estimate``) and one thread per session. R5's
+routed database and the parasitics of its sign-off run did not exist before
+this record was written, so the views of the routed block are not yet made
+and their figures are not measured. V1 shows that every step and check runs
+and passes on R5's netlist, pins, grid and clock tree, and it gave the two
+fixes below. It took 466 s.
+
+The earlier views target wrote the abstract with
+``write_abstract_lef -bloat_occupied_layers`` alone, which obstructs M7 over
+the whole block, so the top could not route in the 38 stripes that the
+block reserves for it. ``flow/write_views.tcl`` now obstructs M7 only
+between the stripes, which it takes from the database's M7 obstructions, and
+M9 only beside and beyond the supply straps. The first model written with the
+``func`` constraints carried a clock-to-output of 473.8 ps at ``res_valid``
+at 10 fF, where the timer gives 445.9 ps. With ``set_load`` in place,
+``write_timing_model`` counts the load in the arrival and again in the
+table's load axis, so the loads are now left out with the driving cell. The
+check of the models also showed that OpenSTA takes the clock tree paths of a
+model out of every arc when the clock is ideal, so a top must propagate its
+clock (*Beam refinement engine integration notes*, section 1.1).
+
+The verdicts of V1 are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - Check
+     - Verdict
+     - Line
+   * - lef
+     - PASS
+     - ``views_lef: PASS 19 passed, 0 failed``, with
+       ``M7 tracks: 1215 of 3645 tracks (33.3%) in the 38 stripes``
+   * - netlist
+     - PASS
+     - ``timing cells: 111720 instances of 140 cells, database 111720``,
+       ``LVS cells: 116996 instances of 141 cells``, 330 and 332 port bits
+   * - liberty_SS
+     - PASS
+     - ``views_liberty: PASS SS: 648 slacks within tolerance of flat timing``
+   * - liberty_FF
+     - PASS
+     - ``views_liberty: PASS FF: 648 slacks within tolerance of flat timing``
+   * - stage_slack
+     - PASS
+     - ``stage_slack: PASS spread 119.4 ps <= 188.0 ps over 11 stages``
+   * - fanout
+     - PASS
+     - ``fanout: PASS worst 22 loads <= 24`` over 3,553 registers
+
+The largest differences between model and flat timing are listed below, in
+ps, model less flat. The residual is the largest difference beyond the derate
+term of the tolerance. The mean clock arrival was 351.5 ps (``clk``) and
+124.8 ps (``cfg_clk``) at SS, 222.6 ps and 75.4 ps at FF, with placement
+parasitics and the unrouted tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 16 16 16 20
+
+   * - Corner
+     - Input setup
+     - Input hold
+     - Output setup
+     - Output hold
+     - Residual
+   * - SS
+     - +50.0 (55.7)
+     - +50.5 (54.7)
+     - -21.3 (27.6)
+     - -11.3 (27.6)
+     - 8.8 (``scan_in[0]`` hold)
+   * - FF
+     - +34.4 (38.1)
+     - +26.8 (37.7)
+     - -17.9 (21.1)
+     - -3.5 (21.1)
+     - 6.7 (``scan_out[2]`` setup)
+
+The tolerance of each port is in parentheses. The worst inputs are the
+stream's (``s_axis_tdata[73]``), whose paths hold seven buffers for hold
+repair, and the worst outputs are scan outputs. The stage-slack and fanout
+reports of V1 are excerpted in ``v1_stage_slack.txt`` and
+``v1_fanout.txt``. Their figures are of the clock-tree database with
+placement parasitics and are not the routed block's.
+
+The changes are summarized below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Quantity
+     - Before
+     - After
+   * - Reserved M7 stripes with an obstruction in the abstract
+     - 38 of 38
+     - 0 of 38
+   * - M9 obstruction over the supply pins
+     - whole block
+     - none
+   * - Clock-to-output of ``res_valid`` at 10 fF, SS (timer: 445.9 ps)
+     - 473.8 ps
+     - 446.6 ps
+   * - ``make views``, on one thread per session
+     - 1,204 s in turn (5d95d4c)
+     - 466 s with ``-j4``
+
+Each new check was seen to fail once on a bad input, as listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Check
+     - Bad input
+     - Output
+   * - views_lef
+     - the tool's abstract with every occupied layer obstructed
+     - ``FAIL M7 stripes open: 38 stripes in the database, 38 with an M7
+       obstruction inside``, ``views_lef: FAIL 17 passed, 2 failed``; through
+       ``make views-check`` the target ended with exit 2
+   * - views_lef
+     - the abstract with ``clk`` moved by 0.06 um
+     - ``FAIL pin shapes: 331 of 332 pins ... differ: ['clk']``
+   * - views_netlist
+     - the LVS netlist given as the timing netlist
+     - ``FAIL timing cells: ... TAPCELL_ASAP7_75t_L 5276 for 0`` and
+       ``FAIL timing ports: ... extra ['VDD', 'VSS']``
+   * - views_netlist
+     - the timing netlist cut after 10 MB
+     - ``views_netlist: FAIL ...: module beam_refine has no end``
+   * - views_liberty
+     - the SS model against FF flat timing
+     - ``views_liberty: FAIL FF: 476 problems``, exit 1
+   * - views_liberty
+     - a model whose clock-to-output tables were renamed to scalars
+     - ``172 outputs without a clock-to-output table in load``
+   * - stage_slack
+     - a SPEF without a divider line
+     - ``stage_slack: FAIL no divider line in /tmp/bad.spef``
+
+What was not checked: the views of R5's routed database with the SS and FF
+parasitics of its sign-off run. The run that makes them, once they exist,
+is::
+
+    make -j4 views VIEWS_FROM=<R5>/flow/results/asap7/beam_refine/base/6_final.odb \
+      VIEWS_PARASITICS=<R5>/signoff/beam_refine/parasitics NUM_CORES=1
+
+The clock-tree database has no GDS and no extraction, so an empty file stood
+in for the GDS, which the target only copies, and no SPEF was copied. On the
+routed block the GDS is not checked here either, because sign-off's drc and
+lvs check it. No LVS was run on the LVS netlist, no model of ``shift`` or of TT
+was written, and the models were read only by OpenSTA.
