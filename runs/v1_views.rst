@@ -157,5 +157,7 @@ is::
 The clock-tree database has no GDS and no extraction, so an empty file stood
 in for the GDS, which the target only copies, and no SPEF was copied. On the
 routed block the GDS is not checked here either, because sign-off's drc and
-lvs check it. No LVS was run on the LVS netlist, no model of ``shift`` or of TT
-was written, and the models were read only by OpenSTA.
+lvs check it. No LVS was run on the LVS netlist, and no model of ``shift`` or of TT
+was written. Beyond the checks, OpenROAD read the abstract after the kit's
+technology LEF as one macro of 233.28 x 155.52 um with 332 pins and 189
+obstruction rectangles, and Yosys read both models without a message.
