@@ -54,7 +54,7 @@ final: route
 	$(ORFS) finish
 
 # Hand-off views of the routed block (the ECO's when there is one) with the
-# parasitics of the sign-off run, after make signoff. Each corner's model is
+# parasitics of its sign-off run, after make signoff (or make signoff-eco). Each corner's model is
 # written in a session of its own, and every view is checked against the
 # database before the target passes. The target does not call the flow,
 # because ORFS merges the GDS again on every call of its finish target, even
@@ -66,7 +66,7 @@ SIGNOFF_OUT      ?= build/signoff
 STA              ?= sta
 VIEWS             = $(FLOW_WORK)/views
 VIEWS_FROM       ?= $(firstword $(wildcard $(ECO_RESULTS)/6_final.odb) $(FLOW_RESULTS)/6_final.odb)
-VIEWS_PARASITICS ?= $(SIGNOFF_OUT)/beam_refine/parasitics
+VIEWS_PARASITICS ?= $(if $(wildcard $(ECO_RESULTS)/6_final.odb),$(SIGNOFF_OUT)/eco,$(SIGNOFF_OUT)/beam_refine)/parasitics
 VIEWS_CORNERS     = SS FF
 VIEWS_SDC         = $(abspath constraints/beam_refine_func.sdc)
 VIEWS_OPENROAD    = $(OPENROAD) -no_init -threads $(NUM_CORES) -exit
