@@ -102,8 +102,8 @@ How the views are made
 ----------------------
 
 ``make views`` takes the ECO's routed database when there is one and the
-flow's otherwise, and the parasitics of the last sign-off run
-(``build/signoff/beam_refine/parasitics``). ``VIEWS_FROM`` and
+flow's otherwise, with the parasitics of that database's last sign-off run
+(``build/signoff/eco/parasitics`` or ``build/signoff/beam_refine/parasitics``). ``VIEWS_FROM`` and
 ``VIEWS_PARASITICS`` name another database and parasitics folder. The
 abstract and both netlists come from ``flow/write_views.tcl`` in one
 OpenROAD session. The tool's abstract obstructs every layer that the block
