@@ -231,6 +231,12 @@ routed block are not yet measured.
      - -3.5 (21.1)
      - 6.7
 
+Run V2 on the routed R5 with the flow's own parasitics passed at FF (largest
+difference +25.6 ps against 32.5 ps) and failed at SS, where the stream
+inputs' hold differs by up to +52.8 ps against a tolerance of 48.4 ps, 15 ps
+beyond the derate term. The cause is open, so the SS model of the routed
+block is not yet accepted.
+
 Because the model is better than flat timing at the block's inputs, a top
 timed by the models must keep *d* (*M* + *L* + *D*) of margin at the block's
 inputs, 45.7 ps at SS in V1, or be timed flat.

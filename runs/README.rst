@@ -380,6 +380,15 @@ that the stage does not give. Each run has a record in this folder.
      - \-
      - \-
      - ``v1_views.rst``
+   * - V2
+     - hand-off views of the routed R5, flow parasitics (Liberty SS fails)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``v1_views.rst``
 
 Area is cells and macros. P1 holds ideal clocks and placement parasitics, and
 its hold figure is before hold repair. I1 and P6 to P8 hold ideal clocks and

@@ -161,3 +161,51 @@ lvs check it. No LVS was run on the LVS netlist, and no model of ``shift`` or of
 was written. Beyond the checks, OpenROAD read the abstract after the kit's
 technology LEF as one macro of 233.28 x 155.52 um with 332 pins and 189
 obstruction rectangles, and Yosys read both models without a message.
+
+V2: the routed R5 with the flow's parasitics
+============================================
+
+R5's routed database (``6_final.odb``) appeared at 17:48, before its GDS
+and its sign-off run. V2 ran ``make -j4 views`` on a copy of it with the
+flow's own extraction (``6_final.spef``) given as both SS and FF parasitics,
+because the kit has one set of extraction rules, and with an empty file for
+the GDS. It took 601 s and ended with exit 2, because one check failed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - Check
+     - Verdict
+     - Line
+   * - lef
+     - PASS
+     - ``views_lef: PASS 19 passed, 0 failed``, 1,215 of 3,645 M7 tracks in
+       the 38 stripes
+   * - netlist
+     - PASS
+     - 111,985 instances in the timing netlist, 255,544 in the LVS netlist
+   * - liberty_SS
+     - FAIL
+     - ``views_liberty: FAIL SS: 105 problems, first: s_axis_tdata[0] hold
+       differs by +52.8 ps, tolerance 48.4 ps``
+   * - liberty_FF
+     - PASS
+     - ``views_liberty: PASS FF: 648 slacks within tolerance of flat timing``
+   * - stage_slack
+     - PASS
+     - ``stage_slack: PASS spread 150.0 ps <= 188.0 ps over 11 stages``
+   * - fanout
+     - PASS
+     - ``fanout: PASS worst 22 loads <= 24`` over 3,553 registers
+
+The largest differences of V2, model less flat, in ps with the port's
+tolerance in parentheses, were: at SS input setup +34.9 (49.6), input hold
++52.8 (48.4), output setup -7.6 (24.8), output hold -17.9 (24.8), residual
+15.0 (``scan_in[3]`` hold); at FF +23.9 (32.9), +25.6 (32.5), -9.2 (18.8),
+-7.1 (18.8), residual 3.4. The SS miss is at the stream inputs' hold, where
+the difference exceeds the derate term by up to 15 ps against the 10 ps
+margin. Its cause is not yet found, and the margin was not widened. It
+stands as a miss until the cause is known. V2 used the flow's parasitics and
+no GDS, so the run with R5's sign-off parasitics, given above, is still to
+be made.
