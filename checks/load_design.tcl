@@ -87,8 +87,15 @@ proc load_design {name} {
     set_propagated_clock [all_clocks]
   }
 
+  # The sign-off extractor writes its own hierarchy divider, which the
+  # reader must use.
   if {$spef ne ""} {
+    if {[catch {exec grep -m1 {^\*DIVIDER} $spef} divider_line] || [llength $divider_line] != 2} {
+      check_fail $name "no divider line in $spef"
+    }
+    sta::set_path_divider [lindex $divider_line 1]
     read_spef $spef
+    sta::set_path_divider /
     set parasitics "SPEF [file tail $spef]"
   } else {
     source $flow_home/platforms/asap7/setRC.tcl
