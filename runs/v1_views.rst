@@ -209,3 +209,52 @@ margin. Its cause is not yet found, and the margin was not widened. It
 stands as a miss until the cause is known. V2 used the flow's parasitics and
 no GDS, so the run with R5's sign-off parasitics, given above, is still to
 be made.
+
+V3: the routed R5 with sign-off's parasitics
+============================================
+
+V3 ran ``make -j2 views`` at commit 7c8cafb on R5's routed database, with
+the SS and FF parasitics of R5's own sign-off run and R5's GDS
+(``VIEWS_FROM`` and ``VIEWS_PARASITICS`` pointed at the rebuild's folders,
+one thread a session). It took 10 min 38 s on a machine shared with two
+sign-off runs, and ended with exit 2, because the SS model failed its check
+again::
+
+    views: lef PASS views_lef: PASS 19 passed, 0 failed
+    views: netlist PASS views_netlist: PASS 4 passed, 0 failed
+    views: liberty_SS FAIL views_liberty: FAIL SS: 105 problems, first: s_axis_tdata[0] hold differs by +52.2 ps, tolerance 48.3 ps; ...
+    views: liberty_FF PASS views_liberty: PASS FF: 648 slacks within tolerance of flat timing
+    views: stage_slack PASS stage_slack: PASS spread 150.0 ps <= 188.0 ps over 11 stages
+    views: fanout PASS fanout: PASS worst 22 loads <= 24 at g_lane[2].u_lane.stage6_accumulate[4]$_DFF_P_/QN over 3553 registers
+
+The worst differences of V3, model less flat, are listed below in ps, with
+the port's tolerance in parentheses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Corner
+     - Input setup
+     - Input hold
+     - Output setup
+     - Output hold
+   * - SS
+     - +34.3 (49.5)
+     - +52.2 (48.3)
+     - -7.0 (24.7)
+     - -17.3 (24.7)
+   * - FF
+     - +23.8 (32.8)
+     - +25.5 (32.4)
+     - -9.2 (18.7)
+     - -7.0 (18.7)
+
+The residual beyond the derate term is 14.5 ps at SS and 3.4 ps at FF, both
+at ``scan_in[3]`` hold. With sign-off's parasitics the figures moved by less
+than 1 ps from V2, so the flow's extraction is not the cause of the SS miss.
+The SS model reads the stream inputs' hold up to 52 ps better than flat
+timing, which is optimistic. Hold at the top is judged at FF, where the model
+passes, but the SS model's input hold figures must not be used until the
+cause is found. The miss stands in the pending list of the sign-off folder
+under the check's own name, and the tolerance was not widened.
