@@ -380,6 +380,15 @@ that the stage does not give. Each run has a record in this folder.
      - \-
      - \-
      - ``w1_worst_paths.rst``
+   * - W2
+     - worst paths by unit, routed R5, sign-off parasitics
+     - +7.3
+     - 0
+     - +5.8
+     - \-
+     - \-
+     - \-
+     - ``w1_worst_paths.rst``
    * - V1
      - hand-off views of R5's clock tree, placement parasitics
      - \-

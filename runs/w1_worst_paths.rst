@@ -219,17 +219,69 @@ found, 5 asked for`` and exit code 1. ``make worst-paths`` with a sign-off
 folder that does not exist stopped at the first corner with
 ``worst-paths: FAIL at SS setup`` and a make error.
 
+W2: the routed R5 with sign-off's parasitics
+============================================
+
+W2 ran ``make worst-paths`` at commit 8ae9437 on R5's sign-off layout
+(``layout/final.odb``) with the SS and FF parasitics of R5's own sign-off
+run, on one thread. Its worst setup slack at SS, +7.3 ps, and its worst hold
+slack at FF, +5.8 ps, equal the sign-off figures of R5 and of X7 on R4 to
+the 0.1 ps that they are given in. The ten worst setup paths at SS::
+
+    worst_paths: corner SS, setup, final.odb, SS.spef, beam_refine_func.sdc
+           slack    cell buffers    wire    skew outside cell% wire% skew%  start unit         end unit           start / end
+      1      7.3   809.2    86.2    49.3    21.6     0.0    92     6     2  quantizer          quantizer          u_quantizer/split_second$_SDFF_PP0_/QN / u_quantizer/diff_c[39]$_DFF_P_/D
+      2     10.0   814.1   112.8    45.4    22.7    -0.0    92     5     3  quantizer          quantizer          u_quantizer/split_second$_SDFF_PP0_/QN / u_quantizer/diff_c[79]$_DFF_P_/D
+      3     10.6   810.0    86.2    49.4    20.9     0.0    92     6     2  quantizer          quantizer          u_quantizer/split_second$_SDFF_PP0_/QN / u_quantizer/diff_c[37]$_DFF_P_/D
+      4     20.4   765.3   174.1    70.3    25.5     0.0    89     8     3  quantizer          quantizer          u_quantizer/feed_slot[0]$_SDFFE_PP0P_/QN / u_quantizer/mag1_re[0]$_SDFF_PN1_/D
+      5     21.4   793.6    86.2    48.6    21.3     0.0    92     6     2  quantizer          quantizer          u_quantizer/split_second$_SDFF_PP0_/QN / u_quantizer/diff_c[30]$_DFF_P_/D
+      6     25.2   794.4   137.7    45.1    22.6    -0.0    92     5     3  quantizer          quantizer          u_quantizer/split_second$_SDFF_PP0_/QN / u_quantizer/diff_c[77]$_DFF_P_/D
+      7     25.4   794.3   217.7    42.8    18.3    -0.0    93     5     2  quantizer          quantizer          u_quantizer/feed_slot[0]$_SDFFE_PP0P_/QN / u_quantizer/mag1_im[18]$_SDFF_PN1_/D
+      8     25.7   790.7    86.2    49.2    21.4    -0.0    92     6     2  quantizer          quantizer          u_quantizer/split_second$_SDFF_PP0_/QN / u_quantizer/diff_c[38]$_DFF_P_/D
+      9     25.9   765.5   174.1    69.5    21.5    -0.0    89     8     3  quantizer          quantizer          u_quantizer/feed_slot[0]$_SDFFE_PP0P_/QN / u_quantizer/mag1_re[6]$_SDFF_PN1_/D
+     10     26.2   765.7   174.1    70.0    20.3     0.0    89     8     2  quantizer          quantizer          u_quantizer/feed_slot[0]$_SDFFE_PP0P_/QN / u_quantizer/mag1_re[4]$_SDFF_PN1_/D
+
+The five worst hold paths at FF::
+
+    worst_paths: corner FF, hold, final.odb, FF.spef, beam_refine_func.sdc
+           slack    cell buffers    wire    skew outside cell% wire% skew%  start unit         end unit           start / end
+      1      5.8    33.3     0.0     0.2   -14.8    -0.0    69     0    31  normalizer         normalizer         u_normalizer/g_result_level[0].g_csa[0].c[30]$_DFF_P_/QN / u_normalizer/g_result_level[0].g_csa[0].a[30]$_DFF_P_/SI
+      2      6.5    30.0     0.0     0.2   -10.7    -0.0    73     0    26  normalizer         normalizer         u_normalizer/store[1288]$_DFFE_PP_/QN / u_normalizer/store[808]$_DFFE_PP_/SI
+      3      6.7    31.9     0.0     0.2   -12.3    -0.0    72     0    28  normalizer         normalizer         u_normalizer/rsq1_root[11]$_DFFE_PP_/QN / u_normalizer/scale_root[59]$_DFF_P_/SI
+      4      6.7    29.8     0.0     0.2   -10.3     0.0    74     1    26  normalizer         normalizer         u_normalizer/store[706]$_DFFE_PP_/QN / u_normalizer/store[125]$_DFFE_PP_/SI
+      5      6.8    37.6     0.0     0.9   -19.0     0.0    65     2    33  normalizer         normalizer         u_normalizer/g_sum_level[0].g_csa[0].a[4]$_DFF_P_/QN / u_normalizer/write_data[45]$_SDFF_PP1_/SI
+
+Every setup path lies inside the quantizer, from ``split_second`` to the
+``diff_c`` registers (+7.3 to +25.7 ps) and from ``feed_slot[0]`` to the
+``mag1`` registers (+20.4 ps on). About 90% of their delay is in cells and
+5 to 8% in wires, and the skew costs them 2 to 3%. The next step on each
+is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Paths
+     - Next to try
+   * - ``split_second`` to ``diff_c`` (1, 2, 3, 5, 6, 8)
+     - decide the entry being replaced one cycle earlier, so that the
+       select is a register of its own, or copy ``split_second`` per
+       half-word (86 ps of its 810 ps are buffers)
+   * - ``feed_slot[0]`` to ``mag1_re`` and ``mag1_im`` (4, 7, 9, 10)
+     - one registered copy of the slot select per half-word, which removes
+       the 174 to 218 ps of buffers that spread it over 80 bits
+
+Every hold path runs from one normalizer flop to the scan input of the next
+flop in its chain, with 65 to 74% of the delay in the launching cell and
+the capture clock 10 to 19 ps later than the launch clock. They are timed
+in ``func`` because the scan flop's hold check on SI does not depend on
+``scan_en``. The next step for all five is to stitch the chains in the
+order of the tree (the H4 trial of the H1 record), which keeps neighbours
+on one leaf.
+
 Not run
 =======
 
-R5's detailed routing had not finished when this record was written, so
-neither its final layout nor sign-off's parasitics of it existed. The script
-has therefore not run on a routed database, and its worst setup slack at SS
-and worst hold slack at FF have not been compared with sign-off's items
-``setup/func/SS`` and ``hold/func/FF``. That comparison
-needs ``make worst-paths PATHS_FROM=`` with R5's sign-off folder, and the
-tables above are to be replaced by its output. The paths may differ there,
-because routing and the extracted parasitics move slack by several ps.
 Shift mode, the TT corner, setup at FF and hold at SS were not reported. No
 path in the tables touches an SRAM, so none rests on the typical-only SRAM
 views.
