@@ -109,13 +109,19 @@ repair_timing -setup -setup_margin $setup_margin -sequence "vt_swap,sizeup" \
 # setup endpoint under its margin.
 repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -verbose
 
-# Only new and resized cells move: every other cell is locked for the
-# legalization and released after it.
+# A swap to another threshold keeps the footprint and the pins, so its nets
+# keep their wires. Any other change moves pins.
+proc base_cell {master} {
+  regsub {_ASAP7_75t_(L|SL|R)$} $master {}
+}
+
+# Only new and resized cells move: every other cell, swapped ones too, is
+# locked for the legalization and released after it.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $start $name]
-      && [lindex [dict get $start $name] 0] eq [[$inst getMaster] getName]} {
+      && [base_cell [lindex [dict get $start $name] 0]] eq [base_cell [[$inst getMaster] getName]]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -129,12 +135,6 @@ check_placement -verbose
 # -----------------------------------------------------------------------------
 # Changes
 # -----------------------------------------------------------------------------
-
-# A swap to another threshold keeps the footprint and the pins, so its nets
-# keep their wires. Any other change moves pins.
-proc base_cell {master} {
-  regsub {_ASAP7_75t_(L|SL|R)$} $master {}
-}
 
 set changes [open $::env(ECO_REPORT_DIR)/eco_changes.txt w]
 set touched {}
