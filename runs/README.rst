@@ -299,15 +299,26 @@ that the stage does not give. Each run has a record in this folder.
      - \-
      - 18,547
      - ``ci_timing.rst``
+   * - E2
+     - ECO repair on R5's clock tree database (not run on the routed one)
+     - +6.7
+     - 0
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``e2_eco.rst``
 
 Area is cells and macros. P1 holds ideal clocks and placement parasitics, and
 its hold figure is before hold repair. I1 holds ideal clocks and placement
-parasitics after the setup repair of placement. C1, C2 and C3 hold propagated clocks
+parasitics after the setup repair of placement. E2 holds the ECO's dry run
+on R5's clock tree database, at placement parasitics and the slow corner
+alone. C1, C2 and C3 hold propagated clocks
 and placement parasitics, G2 global-route parasitics. R1, X1, R2 and X3 hold
 sign-off's figures with extracted parasitics, as do R4 and X4 to X7; their
 hold column is the worst at FF in ``func`` and, for X1, the worst in
 ``shift``. P4 repeated P3 exactly
 and has no row, as did I2 with I1. P1, C1, C2 and G1 are of the RTL before the lane's area
 rework; P2 to R1, X1 and E1 are of the RTL before the freeze, P5, R2, X3
-and R3 are of the frozen RTL, and R4, X4 to X7 and I1 of the RTL with the
+and R3 are of the frozen RTL, and R4, X4 to X7, I1 and E2 of the RTL with the
 normalizer cut again after the freeze.
