@@ -74,7 +74,10 @@ folder, then::
     make eco NUM_CORES=8
     signoff run signoff/beam_refine_eco.toml -j 8 --out build/signoff/eco
 
-No figure of R5 changed, and the table below holds only the start.
+With a routed database in place but no sign-off parasitics, ``make eco``
+stopped before any tool ran, with ``eco: no sign-off parasitics in
+build/signoff/beam_refine/parasitics, run make signoff first`` and exit
+code 2. No figure of R5 changed, and the table below holds only the start.
 
 .. list-table::
    :header-rows: 1
