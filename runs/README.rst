@@ -416,6 +416,24 @@ that the stage does not give. Each run has a record in this folder.
      - \-
      - \-
      - ``e2_eco.rst``
+   * - R5
+     - clean rebuild, ``make signoff`` of a649182
+     - +7.3
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - 19,597
+     - ``r5_rebuild.rst``
+   * - X8
+     - release run on R5, ``--release``
+     - +7.3
+     - 0
+     - +5.8
+     - \-
+     - 0
+     - 19,597
+     - ``r5_rebuild.rst``
 
 Area is cells and macros. P1 holds ideal clocks and placement parasitics, and
 its hold figure is before hold repair. I1 and P6 to P8 hold ideal clocks and
