@@ -33,11 +33,22 @@ below.
      - Clock insertion delay measured on R4 with the parasitics of X7
        (section 5)
    * - R5
-     - Routed database of a clean rebuild of commit a649182, with the same
-       flow and settings as R4, and its sign-off run
+     - Routed database of release 1.0, a clean rebuild of commit a649182
+       with the same flow and settings as R4, and its sign-off run, which
+       ended in ``SIGNOFF PASS``
+   * - X8
+     - Release run (``signoff run --release``) on R5, ended in ``SIGNOFF
+       PASS``
    * - V1
      - ``make views`` on R5's clock-tree database with placement
        parasitics (section 1)
+   * - V3
+     - ``make views`` on R5 with the parasitics of its sign-off run
+       (section 1)
+
+R5 reproduced R4 exactly: its layout picture is the same file, and every
+figure of its sign-off run equals X7's. The figures that cite R4, X7 and L1
+therefore hold for release 1.0.
 
 Views
 =====
@@ -234,8 +245,13 @@ routed block are not yet measured.
 Run V2 on the routed R5 with the flow's own parasitics passed at FF (largest
 difference +25.6 ps against 32.5 ps) and failed at SS, where the stream
 inputs' hold differs by up to +52.8 ps against a tolerance of 48.4 ps, 15 ps
-beyond the derate term. The cause is open, so the SS model of the routed
-block is not yet accepted.
+beyond the derate term. Run V3, with the parasitics of R5's sign-off run,
+gave the same verdicts: FF passes (largest difference +25.5 ps against
+32.4 ps), and SS fails at the hold of 105 stream and scan inputs (up to
++52.2 ps against 48.3 ps, 14.5 ps beyond the derate term). The cause is
+open, so the SS model of the routed block is not accepted, and its input
+hold figures must not be used. Hold at the top is judged at FF, where the
+model passes.
 
 Because the model is better than flat timing at the block's inputs, a top
 timed by the models must keep *d* (*M* + *L* + *D*) of margin at the block's

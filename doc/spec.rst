@@ -1244,19 +1244,19 @@ The figures measured so far against these targets are listed below.
      - Bench run regs
    * - Cells, synthesized
      - 102,686
-     - Sign-off run X6
+     - Sign-off run of R5
    * - Utilization at the floorplan
      - 53.25%
-     - Run R4
+     - Run R5
    * - Setup and hold slack, worst corner, ``func``
      - +7.3 ps, +5.8 ps
-     - Sign-off run X6
+     - Sign-off run of R5
    * - Power, workload at TT
      - 87.7 mW
-     - Sign-off run X6
+     - Sign-off run of R5
    * - Static IR drop
      - 1.42%
-     - Sign-off run X6
+     - Sign-off run of R5
 
 Stage slack, fanout and the Vt share are reported by the own checks
 stage_slack, fanout and vt_mix. Their latest figures, and the placed cell
