@@ -81,6 +81,13 @@ printed::
     stage_slack: PASS spread 150.0 ps <= 188.0 ps over 11 stages
     fanout: PASS worst 22 loads <= 24 at g_lane[2].u_lane.stage6_accumulate[4]$_DFF_P_/QN over 3553 registers
     vt_mix: PASS SLVT 11.79% <= 35%
+    scan_shift: PASS 8 chains, 15687 flops, longest 2223
+    pass  M7 reservation after routing: 1842804 wire shapes, 37 on M7, 0 inside the stripes
+    check_floorplan: 51 passed, 0 failed
+    scale_bound: PASS
+    SBY 19:05:07 [.../normalizer_bound_bound] DONE (PASS, rc=0)
+
+``make signoff`` ended with exit 0 at 19:07, 5 h 6 min after its start.
 
 X8: the release run
 ===================
