@@ -1,5 +1,5 @@
 =====================================================
-R5 and X8: clean rebuild and release run of the block
+R5, X8 and X9: clean rebuild, release and record runs
 =====================================================
 
 R5 is ``make signoff THREADS=8`` on a fresh clone of commit a649182, with an
@@ -116,3 +116,20 @@ and 35,814 markers lie in 13 rules that stock blocks break too. No ECO ran on
 R5. R5's picture and figures equal R4's, so the clock insertion delays of L1
 and the figures of the integration notes, measured on R4, stand for R5 as
 well. L1 was not repeated on R5.
+
+X9: the record
+==============
+
+X9 is ``signoff run signoff/beam_refine.toml -j 8 --record`` on R5 at commit
+178013c, started at 18:50 beside X8 and CI. It ended at 19:42 with::
+
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS beam_refine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The file that it wrote equals the committed ``runs/signoff.csv`` byte for
+byte, since R5's figures equal X7's, so the record needed no new commit.
+
+A rehearsal of CI (``.ci/run`` on a fresh clone of cade0f1 with an empty
+HOME) passed in 40 min 11 s, on a machine loaded by X9 and R5's own checks:
+the RTL branch in 658 s, the layout branch in 2,410 s. The unloaded figure
+of ``runs/ci_timing.rst`` (20 min 35 s) was not measured again.
