@@ -28,14 +28,15 @@ if {![file readable $::env(CHECK_SDC)]} {
   check_fail "cannot read $::env(CHECK_SDC)"
 }
 
-# Tolerance of a port's slack, derived in the integration notes. The model
-# carries no on-chip-variation derate inside the block, so against flat timing
-# it differs by the constraints' derate on the clock and data delays inside:
-# derate x (mean arrival + capture latency + data delay) at an input, and
-# derate x mean arrival at an output, plus a margin for the model's own
-# approximations.
+# Tolerance of a port's slack, derived in the integration notes. A budget
+# counts from the clock arrival at a reference register, which flat timing
+# takes at its late arrival for setup and its early arrival for hold, while
+# the model counts from the mean arrival. The reference term is the larger
+# of the two offsets. The model carries no on-chip-variation derate, so at an
+# input it also differs by the derate on the capture latency and the data
+# delay inside. A margin covers the model's own approximations.
 set derate 0.05
-set margin 10.0
+set margin 5.0
 
 # The reset pins are bounded by set_max_delay -ignore_clock_latency inside the
 # block, which a model's setup arc cannot carry, and the top gives them no
@@ -145,6 +146,25 @@ if {$step eq "flat"} {
   foreach clock {clk cfg_clk} {
     puts $out [format "mean %s %.2f" $clock [mean_clock_arrival $clock]]
   }
+
+  # The register that each clock's budgets refer to, as the sign-off SDC
+  # helpers chose it when the constraints were read
+  if {![array exists ::clock_arrival::chosen]} {
+    check_fail "the SDC helpers left no reference register"
+  }
+  foreach clock {clk cfg_clk} {
+    set chosen [array names ::clock_arrival::chosen $clock,*]
+    if {[llength $chosen] != 1} {
+      check_fail "[llength $chosen] reference registers of $clock"
+    }
+    set pin $::clock_arrival::chosen([lindex $chosen 0])
+    set early [get_property $pin arrival_min_rise]
+    set late  [get_property $pin arrival_max_rise]
+    if {![string is double -strict $early] || ![string is double -strict $late]} {
+      check_fail "no arrival at the reference register of $clock"
+    }
+    puts $out [format "reference %s %.2f %.2f" $clock $early $late]
+  }
   set slacks [port_slacks]
   dict for {port values} $slacks {
     lassign $values direction setup hold
@@ -194,6 +214,7 @@ if {![file readable $::env(CHECK_SLACKS)]} {
 
 set flat [dict create]
 set means [dict create]
+set references [dict create]
 set slacks_in [open $::env(CHECK_SLACKS)]
 foreach line [split [read $slacks_in] \n] {
   if {$line eq ""} {
@@ -201,6 +222,8 @@ foreach line [split [read $slacks_in] \n] {
   }
   if {[regexp {^mean (\S+) (-?[0-9.]+)$} $line -> clock value]} {
     dict set means $clock $value
+  } elseif {[regexp {^reference (\S+) (-?[0-9.]+) (-?[0-9.]+)$} $line -> clock early late]} {
+    dict set references $clock [list $early $late]
   } elseif {[regexp {^port (\S+) (in|out) (\S+) (\S+) (\S+) (\S+) (\S+)$} $line -> port direction clock setup hold setup_span hold_span]} {
     dict set flat $port [list $direction $clock $setup $hold $setup_span $hold_span]
   } else {
@@ -208,8 +231,17 @@ foreach line [split [read $slacks_in] \n] {
   }
 }
 close $slacks_in
-if {[dict size $flat] == 0 || [dict size $means] != 2} {
-  check_fail "[file tail $::env(CHECK_SLACKS)] holds [dict size $flat] ports and [dict size $means] clock means"
+if {[dict size $flat] == 0 || [dict size $means] != 2 || [dict size $references] != 2} {
+  check_fail "[file tail $::env(CHECK_SLACKS)] holds [dict size $flat] ports, [dict size $means] clock means\
+    and [dict size $references] reference registers"
+}
+
+# Offset of the flat reference from the mean, for each clock
+set reference_term [dict create]
+dict for {clock arrivals} $references {
+  lassign $arrivals early late
+  set mean [dict get $means $clock]
+  dict set reference_term $clock [expr {max($late - $mean, $mean - $early)}]
 }
 
 read_liberty $::env(CHECK_LIB)
@@ -387,7 +419,7 @@ foreach port [lsort [dict keys $flat]] {
       lappend problems "$port $kind has no clock or span in the flat slacks"
       continue
     }
-    set spread [expr {$derate * ([dict get $means $clock] + $span)}]
+    set spread [expr {[dict get $reference_term $clock] + $derate * $span}]
     set tolerance [expr {$spread + $margin}]
     append line [format " %9.1f %9.1f %+7.1f %5.1f" $flat_value $model_value $difference $tolerance]
     if {!$compare} {
@@ -411,8 +443,8 @@ foreach port [lsort [dict keys $flat]] {
   lappend report $line
 }
 
-puts [format "views_liberty: %s model, flat means clk %.1f ps, cfg_clk %.1f ps, derate %.2f, margin %.1f ps" \
-        $corner [dict get $means clk] [dict get $means cfg_clk] $derate $margin]
+puts [format "views_liberty: %s model, flat means clk %.1f ps, cfg_clk %.1f ps, reference terms %.1f ps, %.1f ps, derate %.2f, margin %.1f ps" \
+        $corner [dict get $means clk] [dict get $means cfg_clk] [dict get $reference_term clk] [dict get $reference_term cfg_clk] $derate $margin]
 puts [format "%-20s %-3s %-8s %9s %9s %7s %5s %9s %9s %7s %5s" port dir clock "flat su" "model su" diff tol "flat ho" "model ho" diff tol]
 foreach line $report {
   puts $line
@@ -423,7 +455,7 @@ foreach key [lsort [dict keys $worst]] {
   puts [format "FIGURE liberty_%s_%s_%s_worst_difference_ps %+.1f (%s, tolerance %.1f)" $corner $kind $direction $difference $port $tolerance]
 }
 if {[info exists worst_residual]} {
-  puts [format "FIGURE liberty_%s_worst_residual_ps %.1f (%s %s, beyond the derate term)" $corner {*}$worst_residual]
+  puts [format "FIGURE liberty_%s_worst_residual_ps %.1f (%s %s, beyond the reference and derate terms)" $corner {*}$worst_residual]
 }
 if {$compared == 0} {
   lappend problems "no port timed in both"

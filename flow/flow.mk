@@ -94,10 +94,12 @@ views-abstract:
 	  || { tail -20 $(VIEWS)/logs/abstract.log; exit 1; }
 
 views-model-%:
-	VIEWS_STEP=$* VIEWS_DB=$(VIEWS_FROM) VIEWS_SPEF=$(call views_spef,$*) VIEWS_SDC=$(VIEWS_SDC) \
-	  VIEWS_OUT=$(VIEWS) FLOW_HOME=$(FLOW_HOME) \
-	  $(VIEWS_OPENROAD) flow/write_views.tcl > $(VIEWS)/logs/model_$*.log 2>&1 \
-	  || { tail -20 $(VIEWS)/logs/model_$*.log; exit 1; }
+	for step in slews_$* $*; do \
+	  VIEWS_STEP=$$step VIEWS_DB=$(VIEWS_FROM) VIEWS_SPEF=$(call views_spef,$*) VIEWS_SDC=$(VIEWS_SDC) \
+	    VIEWS_SLEWS=$(VIEWS)/logs/slews_$*.tcl VIEWS_OUT=$(VIEWS) FLOW_HOME=$(FLOW_HOME) \
+	    $(VIEWS_OPENROAD) flow/write_views.tcl > $(VIEWS)/logs/model_$$step.log 2>&1 \
+	    || { tail -20 $(VIEWS)/logs/model_$$step.log; exit 1; }; \
+	done
 
 # Checks of the views and the two reports of the hand-off. Each check leaves
 # its verdict in its log folder, so that every check runs, and the target

@@ -2,8 +2,9 @@
 # write_views.tcl: hand-off abstract, netlists or timing model
 # -----------------------------------------------------------------------------
 
-# Inputs come from the environment: VIEWS_STEP (abstract, SS or FF), VIEWS_DB,
-# VIEWS_OUT and FLOW_HOME, and for a corner VIEWS_SPEF and VIEWS_SDC.
+# Inputs come from the environment: VIEWS_STEP (abstract, SS, FF, slews_SS or
+# slews_FF), VIEWS_DB, VIEWS_OUT and FLOW_HOME, and for a corner VIEWS_SPEF,
+# VIEWS_SDC and VIEWS_SLEWS.
 # VIEWS_SPEF=estimate takes placement estimates instead of extracted
 # parasitics, for trials on a database before routing. Each corner runs in a
 # session of its own, because with both corners loaded the fast model takes
@@ -16,8 +17,8 @@ foreach name {VIEWS_STEP VIEWS_DB VIEWS_OUT FLOW_HOME} {
 }
 set step $::env(VIEWS_STEP)
 set out  $::env(VIEWS_OUT)
-if {$step ni {abstract SS FF}} {
-  error "write_views: step $step is none of abstract, SS and FF"
+if {$step ni {abstract SS FF slews_SS slews_FF}} {
+  error "write_views: step $step is none of abstract, SS, FF, slews_SS and slews_FF"
 }
 
 # -----------------------------------------------------------------------------
@@ -173,7 +174,7 @@ if {$step eq "abstract"} {
 # Timing model of one corner
 # -----------------------------------------------------------------------------
 
-foreach name {VIEWS_SPEF VIEWS_SDC} {
+foreach name {VIEWS_SPEF VIEWS_SDC VIEWS_SLEWS} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "write_views: $name is not set"
   }
@@ -184,7 +185,7 @@ foreach file [list $::env(VIEWS_SDC) {*}[expr {$spef eq "estimate" ? {} : [list 
     error "write_views: cannot read $file"
   }
 }
-set corner $step
+set corner [regsub {^slews_} $step {}]
 
 # Liberty of the corner
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -217,6 +218,43 @@ proc read_parasitics {file} {
 
 read_parasitics $spef
 
+# -----------------------------------------------------------------------------
+# Input transitions of the budgets
+# -----------------------------------------------------------------------------
+
+# The model's setup and hold values are scalars, taken at the transition that
+# each input has while the model is written. Without a driving cell that is
+# 0 ps, and at SS the tree's first buffer is then about 10 ps faster than
+# behind the budgets' driving cell, which moves every arc of the clock. This
+# session times the full constraints and keeps each input's transition, which
+# the model's session sets instead of the driving cell. A driving cell cannot
+# be taken back in a session, hence a session of its own.
+if {[string match slews_* $step]} {
+  set ::clock_tree_built 1
+  read_sdc $::env(VIEWS_SDC)
+  set_propagated_clock [all_clocks]
+  read_parasitics $spef
+  set_cmd_units -time ps -capacitance fF
+
+  set slews_out [open $::env(VIEWS_SLEWS) w]
+  set count 0
+  foreach port [lsort [lmap port [all_inputs] {get_full_name $port}]] {
+    foreach side {max min} {
+      foreach edge {rise fall} {
+        set slew [get_property [get_ports $port] slew_${side}_$edge]
+        if {![string is double -strict $slew] || $slew <= 0} {
+          error "write_views: no $side $edge transition at $port"
+        }
+        puts $slews_out [format "set_input_transition -%s -%s %.2f \[get_ports {%s}\]" $edge $side $slew $port]
+      }
+    }
+    incr count
+  }
+  close $slews_out
+  puts "write_views: $corner input transitions of $count inputs written"
+  exit 0
+}
+
 # Functional constraints without the input driving cell and the output
 # loads. The driving cell's delay would otherwise enter every arc of the
 # model, and an output load enters the clock-to-output table once through the
@@ -248,6 +286,15 @@ read_sdc $sdc_copy
 set_propagated_clock [all_clocks]
 file delete $sdc_copy
 
+if {![file readable $::env(VIEWS_SLEWS)]} {
+  error "write_views: cannot read the input transitions $::env(VIEWS_SLEWS)"
+}
+set transitions [llength [lsearch -all [split [exec cat $::env(VIEWS_SLEWS)] \n] set_input_transition*]]
+if {$transitions != 4 * [llength [all_inputs]]} {
+  error "write_views: $transitions input transitions for [llength [all_inputs]] inputs"
+}
+source $::env(VIEWS_SLEWS)
+
 # The timer keeps the net models it reduced while the constraints asked for
 # arrivals, so the parasitics are read again.
 read_parasitics $spef
@@ -267,7 +314,9 @@ set model_out [open $model w]
 puts $model_out "/*"
 puts $model_out " * beam_refine timing model at $conditions, written by flow/write_views.tcl"
 puts $model_out " * from [file tail $::env(VIEWS_DB)] with [expr {$spef eq "estimate" ? "placement estimates of the parasitics" : "the parasitics [file tail $spef]"}] and the func"
-puts $model_out " * constraints without the input driving cell and the output loads."
+puts $model_out " * constraints without the input driving cell and the output loads. Setup and"
+puts $model_out " * hold values are taken at the input transitions that the constraints'"
+puts $model_out " * driving cell gives at each input, the clock's included."
 puts $model_out " *"
 puts $model_out " * The SRAM timing views are typical only and serve every corner, so every"
 puts $model_out " * figure that rests on an SRAM (its read paths and its clock pins' load on"
