@@ -53,20 +53,27 @@ route: cts
 final: route
 	$(ORFS) finish
 
-# Hand-off views of the routed block (the ECO's when there is one) with the
-# parasitics of its sign-off run, after make signoff (or make signoff-eco). Each corner's model is
-# written in a session of its own, and every view is checked against the
-# database before the target passes. The target does not call the flow,
-# because ORFS merges the GDS again on every call of its finish target, even
-# with nothing changed. VIEWS_FROM and VIEWS_PARASITICS can name another
-# run's database and parasitics folder, and VIEWS_PARASITICS=estimate takes
-# placement estimates for a trial on an unrouted database. The sessions are
-# independent of each other, so make -j runs them side by side.
+# Hand-off views of the routed block (the ECO's when there is one), from the
+# layout and parasitics of its sign-off run, after make signoff (or make
+# signoff-eco), and the flow's GDS. The sign-off run's copy of the database
+# is read because the parasitics were extracted from it: it writes the
+# slashes that the tree builder escapes in its names without the escape, and
+# with the flow's database 288 pins of the gated clock nets would read no
+# parasitics. Each corner's model is written in sessions of its own, and
+# every view is checked against the database before the target passes. The
+# target does not call the flow, because ORFS merges the GDS again on every
+# call of its finish target, even with nothing changed. VIEWS_FROM,
+# VIEWS_PARASITICS and VIEWS_GDS can name another run's files, and
+# VIEWS_PARASITICS=estimate takes placement estimates for a trial on an
+# unrouted database. The sessions are independent of each other, so make -j
+# runs them side by side.
 SIGNOFF_OUT      ?= build/signoff
 STA              ?= sta
 VIEWS             = $(FLOW_WORK)/views
-VIEWS_FROM       ?= $(firstword $(wildcard $(ECO_RESULTS)/6_final.odb) $(FLOW_RESULTS)/6_final.odb)
-VIEWS_PARASITICS ?= $(if $(wildcard $(ECO_RESULTS)/6_final.odb),$(SIGNOFF_OUT)/eco,$(SIGNOFF_OUT)/beam_refine)/parasitics
+VIEWS_SIGNOFF    ?= $(if $(wildcard $(ECO_RESULTS)/6_final.odb),$(SIGNOFF_OUT)/eco,$(SIGNOFF_OUT)/beam_refine)
+VIEWS_FROM       ?= $(VIEWS_SIGNOFF)/layout/final.odb
+VIEWS_PARASITICS ?= $(VIEWS_SIGNOFF)/parasitics
+VIEWS_GDS        ?= $(firstword $(wildcard $(ECO_RESULTS)/6_final.gds) $(FLOW_RESULTS)/6_final.gds)
 VIEWS_CORNERS     = SS FF
 VIEWS_SDC         = $(abspath constraints/beam_refine_func.sdc)
 VIEWS_OPENROAD    = $(OPENROAD) -no_init -threads $(NUM_CORES) -exit
@@ -74,7 +81,7 @@ VIEWS_CHECKS      = lef netlist $(addprefix liberty_,$(VIEWS_CORNERS)) stage_sla
 views_spef        = $(if $(filter estimate,$(VIEWS_PARASITICS)),estimate,$(VIEWS_PARASITICS)/$(1).spef)
 
 views:
-	@for file in $(VIEWS_FROM) $(basename $(VIEWS_FROM)).gds $(filter-out estimate,$(foreach corner,$(VIEWS_CORNERS),$(call views_spef,$(corner)))); do \
+	@for file in $(VIEWS_FROM) $(VIEWS_GDS) $(filter-out estimate,$(foreach corner,$(VIEWS_CORNERS),$(call views_spef,$(corner)))); do \
 	  test -r $$file || { echo "views: cannot read $$file"; exit 1; }; \
 	done
 	rm -rf $(VIEWS)
@@ -85,7 +92,7 @@ views:
 views-write: views-abstract $(addprefix views-model-,$(VIEWS_CORNERS))
 	$(foreach corner,$(VIEWS_CORNERS),$(if $(filter estimate,$(VIEWS_PARASITICS)),,\
 	  cp $(call views_spef,$(corner)) $(VIEWS)/beam_refine_$(corner).spef;))
-	cp $(basename $(VIEWS_FROM)).gds $(VIEWS)/beam_refine.gds
+	cp $(VIEWS_GDS) $(VIEWS)/beam_refine.gds
 	cp constraints/beam_refine_func.sdc constraints/beam_refine_shift.sdc $(VIEWS)/
 
 views-abstract:
