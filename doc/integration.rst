@@ -44,7 +44,10 @@ below.
        parasitics (section 1)
    * - V3
      - ``make views`` on R5 with the parasitics of its sign-off run
-       (section 1)
+       (section 1), before the models took the input transitions
+   * - V5
+     - ``make views`` on the sign-off run's copy of R5 with the parasitics
+       of that run, the release's views (section 1)
 
 R5 reproduced R4 exactly: its layout picture is the same file, and every
 figure of its sign-off run equals X7's. The figures that cite R4, X7 and L1
@@ -112,29 +115,64 @@ sign-off run extracted from it. They are listed below.
 How the views are made
 ----------------------
 
-``make views`` takes the ECO's routed database when there is one and the
-flow's otherwise, with the parasitics of that database's last sign-off run
-(``build/signoff/eco/parasitics`` or ``build/signoff/beam_refine/parasitics``). ``VIEWS_FROM`` and
-``VIEWS_PARASITICS`` name another database and parasitics folder. The
+``make views`` reads the routed database as the last sign-off run wrote
+it, with the parasitics that run extracted from it (``build/signoff/eco``
+when the ECO has run, ``build/signoff/beam_refine`` otherwise), and takes
+the GDS from the flow. The sign-off copy is read because the tree builder
+escapes the slashes in the names of 144 clock buffers behind the snapshot
+slots' gates and sign-off writes them plain, so the parasitics do not match
+the flow's own database at 288 pins. ``VIEWS_SIGNOFF``, ``VIEWS_FROM``,
+``VIEWS_PARASITICS`` and ``VIEWS_GDS`` name another run's files. The
 abstract and both netlists come from ``flow/write_views.tcl`` in one
 OpenROAD session. The tool's abstract obstructs every layer that the block
 occupies over the whole die, so the script opens M7 over the block's own M7
 obstructions, which are the reserved stripes, and M9 over the supply pins.
 
-Each timing model is written by ``flow/write_views.tcl`` in an OpenROAD
-session of its own, because with both corners loaded the fast model takes
-the slow clock-to-output delays. The session reads the corner's Liberty, the
-database and the corner's SPEF, then the ``func`` constraints with the clock
-tree marked built and clocks propagated, and the SPEF again, as sign-off
-does. Two kinds of line are left out of the constraints. The input driving
-cell would enter every arc of the model, the clock port's included, and
-count twice at the top. An output load enters the clock-to-output table once
-through the arrival and again through the table's load axis (28 ps too much
-at 10 fF on the clock-tree database of R5). The source latency is set to 0,
-so the models carry the tree's insertion delay alone. The tool sets the
-constraints' derates aside while it writes, so every value is nominal. A
-comment at the head of each model states this, and that the figures resting
-on the typical-only SRAM views are estimates.
+Each timing model is written by ``flow/write_views.tcl`` in OpenROAD
+sessions of its own, because with both corners loaded the fast model takes
+the slow clock-to-output delays. Both sessions of a corner read the corner's
+Liberty, the database and the corner's SPEF, then the ``func`` constraints
+with the clock tree marked built and clocks propagated, and the SPEF again,
+as sign-off does. The first session keeps the transition that the
+constraints' driving cell (BUFx2) gives at each input. The second reads the
+constraints without two kinds of line, sets those transitions in their
+place, and writes the model. The input driving cell would enter every arc
+of the model, the clock port's included, and count twice at the top. An
+output load enters the clock-to-output table once through the arrival and
+again through the table's load axis (28 ps too much at 10 fF on the
+clock-tree database of R5). The source latency is set to 0, so the models
+carry the tree's insertion delay alone. The tool sets the constraints'
+derates aside while it writes, so every value is nominal. A comment at the
+head of each model states this, and that the figures resting on the
+typical-only SRAM views are estimates.
+
+The models' setup and hold values are single numbers, taken at the input
+transitions of the model's session. They hold for a top that drives the
+block's inputs with those transitions, which are listed below for the clock
+pins as late analysis gives them (V5, in ps). A faster or slower clock edge changes the delay of the
+tree's first buffer, and with it every setup and hold value of that clock,
+by a few ps. Without these transitions the SS model was written at a 0 ps
+clock edge, and its setup and hold values were about 10 ps off (V3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Corner
+     - ``clk`` rise
+     - ``clk`` fall
+     - ``cfg_clk`` rise
+     - ``cfg_clk`` fall
+   * - SS
+     - 68.9
+     - 53.0
+     - 43.8
+     - 34.5
+   * - FF
+     - 34.3
+     - 30.4
+     - 21.7
+     - 19.5
 
 A top that times the block by its models must propagate its clock. With an
 ideal clock OpenSTA takes the model's clock tree paths out of every arc, and
@@ -178,46 +216,55 @@ Timing model tolerance
 The check of a model loads it into a wrapper that has the block's ports, with
 the corner's Liberty, and reads the ``func`` constraints with their port
 budgets, loads, driving cells and derates. A budget counts from the clock's
-mean arrival at the block's registers (*M*), so every input delay grows by
-*M* and every output delay shrinks by it, which the top must also do. *M* is
-taken from the flat timing of the same corner. Flat timing is the block's
-database with the corner's sign-off SPEF and the same constraints, timed as
-in sign-off. Both give the worst setup and hold slack through each port.
+arrival at a reference register, the register nearest the clock's mean
+arrival at the block's registers (*M*). The model has no such register, so
+every input delay grows by *M* and every output delay shrinks by it, which
+the top must also do. *M* is taken from the flat timing of the same corner.
+Flat timing is the block's database with the corner's sign-off SPEF and the
+same constraints, timed as in sign-off. Both give the worst setup and hold
+slack through each port.
 
-The two cannot agree exactly, because the model holds no derate. The
-constraints derate every delay inside the block by *d* = 5%, late paths up
-and early paths down, and the top applies the same derate to the model's
-clock-to-output arcs, which are cell delays, but not to its setup and hold
-values, which are checks. No reconvergence credit applies between the
-register that the budgets refer to and a port's register, in either timing.
-At an input with the capture latency *L* and the data delay *D* of its worst
-path, the flat launch counts from the reference register's late arrival and
-the data's late delay and captures at the register's early arrival, while
-the model counts from *M* and holds *D* and *L* nominal. The model's slack is
-then better by about *d* (*M* + *L* + *D*) for setup, and likewise for hold
-with the early data delay and the late capture. At an output, the
-clock-to-output path is derated alike in both, and only the reference
-differs. The flat required time counts from the reference register's late
-arrival for setup and its early arrival for hold, and the model's from *M*,
-so the model's slack differs by about *d M*.
+The two cannot agree exactly, for two reasons. Flat timing takes the
+reference register's late arrival where that is pessimistic (the launch of
+an input's setup path and the required time of an output's setup check)
+and its early arrival elsewhere, while the model counts from *M*. The early
+and late arrivals differ by the constraints' derate *d* = 5%, and also
+without it, because the ASAP7 Liberty gives every input pin a capacitance
+range. Early arrivals are timed with the smallest capacitance and late ones
+with the largest, so at SS the reference register of ``clk`` arrives at
+288.6 ps early and 301.1 ps late with no derate, and at 274.1 ps and
+316.2 ps with it (V5). The reference term *R* is the larger offset of the
+two arrivals from *M*. It is about *d M* plus half the capacitance-range
+spread (21.0 ps for ``clk`` at SS, of which 14.8 ps is *d M*). The
+second reason is that the model holds no derate. The constraints derate
+every delay inside the block, late paths up and early paths down, and the
+top applies the same derate to the model's clock-to-output arcs, which are
+cell delays, but not to its setup and hold values, which are checks. At an
+input with the capture latency *L* and the data delay *D* of its worst path,
+the model's slack is therefore better by about *R* + *d* (*L* + *D*). At an
+output the clock-to-output path is derated alike in both, and only the
+reference differs, by about *R*.
 
-The tolerance of a port's slack is therefore *d* (*M* + *L* + *D*) + 10 ps at
-an input and *d M* + 10 ps at an output, with *L* and *D* of that port's worst
-path in flat timing. The 10 ps cover what the model approximates: each pin's
-wire is a lumped capacitance at the top, which changes the delay of the
-driving cell there by a few ps, the clock-to-output table is interpolated in
-load, and one clock-to-output value serves both setup and hold. The reset
-pins ``rst_n`` and ``cfg_rst_n`` are listed but not compared. Inside the
-block they are bounded by ``set_max_delay -ignore_clock_latency``, which a
-setup arc of a model cannot carry, and the top gives them no timing relation
-to a clock (section 6).
+The tolerance of a port's slack is *R* + *d* (*L* + *D*) + 5 ps at an input
+and *R* + 5 ps at an output, with *R* measured on the reference register and
+*L* and *D* taken from that port's worst path in flat timing. The 5 ps cover
+what the model approximates: each pin's wire is a lumped capacitance at the
+top, which changes the delay of the driving cell there by a few ps, the
+clock-to-output table is interpolated in load, and one clock-to-output value
+serves both setup and hold. The margin was set to 5 ps after run V5
+measured these at up to 3.5 ps, so it is not independent of R5. Before V5 the
+tolerance had *d M* in place of *R* and a margin of 10 ps, which took up
+the capacitance-range term without naming it. The reset pins ``rst_n`` and
+``cfg_rst_n`` are listed but not compared. Inside the block they are bounded
+by ``set_max_delay -ignore_clock_latency``, which a setup arc of a model
+cannot carry, and the top gives them no timing relation to a clock
+(section 6).
 
-Run V1 checked the models of R5's clock-tree database with placement
-parasitics, because the routed database and its sign-off parasitics were not
-yet made. Its largest differences, model less flat, are listed below in ps,
-each with the tolerance of its port. The residual is the largest difference
-beyond the derate term, which is the model's own error. The figures of the
-routed block are not yet measured.
+Run V5 checked the models of the routed R5 with the parasitics of its
+sign-off run. Its largest differences, model less flat, are listed below in
+ps, each with the tolerance of its port. The residual is the largest
+difference beyond the reference and derate terms, which is the model's own
+error.
 
 .. list-table::
    :header-rows: 1
@@ -230,32 +277,28 @@ routed block are not yet measured.
      - Output hold
      - Residual
    * - SS
-     - +50.0 (55.7)
-     - +50.5 (54.7)
-     - -21.3 (27.6)
-     - -11.3 (27.6)
-     - 8.8
+     - +47.4 (50.9)
+     - +39.8 (49.9)
+     - -24.5 (26.0)
+     - +5.3 (14.3)
+     - 3.5
    * - FF
-     - +34.4 (38.1)
-     - +26.8 (37.7)
-     - -17.9 (21.1)
-     - -3.5 (21.1)
-     - 6.7
+     - +27.5 (31.0)
+     - +21.9 (30.6)
+     - -14.7 (16.9)
+     - +2.9 (10.2)
+     - 2.8
 
-Run V2 on the routed R5 with the flow's own parasitics passed at FF (largest
-difference +25.6 ps against 32.5 ps) and failed at SS, where the stream
-inputs' hold differs by up to +52.8 ps against a tolerance of 48.4 ps, 15 ps
-beyond the derate term. Run V3, with the parasitics of R5's sign-off run,
-gave the same verdicts: FF passes (largest difference +25.5 ps against
-32.4 ps), and SS fails at the hold of 105 stream and scan inputs (up to
-+52.2 ps against 48.3 ps, 14.5 ps beyond the derate term). The cause is
-open, so the SS model of the routed block is not accepted, and its input
-hold figures must not be used. Hold at the top is judged at FF, where the
-model passes.
+Runs V2 and V3 on the routed R5, before the model took the input
+transitions, failed the SS model: the stream and scan inputs' hold read up
+to 52.2 ps better than flat timing. Of this, about 10 ps came from the 0 ps
+clock edge at which the model was written and about 6 ps from the
+capacitance-range term, which the tolerance did not yet hold. A model written at
+0 ps transitions fails the present check too (run record V5).
 
 Because the model is better than flat timing at the block's inputs, a top
-timed by the models must keep *d* (*M* + *L* + *D*) of margin at the block's
-inputs, 45.7 ps at SS in V1, or be timed flat.
+timed by the models must keep *R* + *d* (*L* + *D*) of margin at the block's
+inputs, up to 45.9 ps at SS in V5, or be timed flat.
 
 Outline and pins
 ================
@@ -1050,7 +1093,6 @@ The limits of what was checked, as of X7, are listed below.
    * - Timing models
      - The Liberty models are of ``func`` only, at SS and FF, and hold no
        derate. Against flat timing they are better at the inputs by the
-       derate on the clock and data delays inside (section 1.3). The views
-       of the routed R5 with its sign-off parasitics are not yet made, so
-       the figures of section 1.3 are of the clock-tree database.
-     - V1
+       reference and derate terms (section 1.3). Their setup and hold
+       values hold at the input transitions of section 1.1 only.
+     - V5

@@ -407,6 +407,33 @@ that the stage does not give. Each run has a record in this folder.
      - \-
      - \-
      - ``v1_views.rst``
+   * - V3
+     - hand-off views of the routed R5, sign-off parasitics (Liberty SS fails)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``v1_views.rst``
+   * - V4
+     - views with input transitions and measured reference term, flow database
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``v1_views.rst``
+   * - V5
+     - views of sign-off's copy of R5 with its parasitics (every check passes)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``v1_views.rst``
    * - E2
      - ECO repair on R5's clock tree database (not run on the routed one)
      - +6.7
@@ -457,5 +484,5 @@ and W2. Their hold column is the worst at FF in ``func`` and, for X1, the worst
 in ``shift``. P4 repeated P3 exactly and has no row, as did I2 with I1. P1,
 C1, C2 and G1 are of the RTL before the lane's area rework. P2 to R1, X1 and
 E1 are of the RTL before the freeze, and P5, R2, X3 and R3 are of the frozen
-RTL. R4, X4 to X7, I1, R5, X8, X9, P6 to P8, H1 to H5, W1, W2, V1 to V3 and E2 are
+RTL. R4, X4 to X7, I1, R5, X8, X9, P6 to P8, H1 to H5, W1, W2, V1 to V5 and E2 are
 of the RTL with the normalizer cut again after the freeze.

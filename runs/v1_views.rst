@@ -258,3 +258,137 @@ timing, which is optimistic. Hold at the top is judged at FF, where the model
 passes, but the SS model's input hold figures must not be used until the
 cause is found. The miss stands in the pending list of the sign-off folder
 under the check's own name, and the tolerance was not widened.
+
+V4 and V5: the SS model's miss found and fixed
+==============================================
+
+Reading the worst hold path of ``s_axis_tdata[0]`` at SS in both timings
+(``report_checks -format full_clock_expanded``, with and without the
+constraints' derates) gave two causes of V3's miss. Without the derates the
+model was 15.1 ps better than flat timing at hold and 3.4 ps worse at setup.
+
+- The model's setup and hold values are single numbers, taken at the
+  transition of each input in the session that writes the model. With the
+  driving cell left out, that is 0 ps at the clock pin, while behind the
+  constraints' BUFx2 the clock arrives at the tree's first buffer with
+  68.9 ps (rise, SS). That buffer was then about 10 ps faster in the model,
+  so every hold value of ``clk`` was about 10 ps too good and every setup
+  value 10 ps too poor. A model written at 0 ps transitions by the present
+  script gave V3's figures to 0.1 ps (+52.2, +34.3, -7.0 and -17.3 ps).
+- Flat timing counts an input budget from the reference register's early
+  arrival for hold and its late arrival for setup. The ASAP7 Liberty gives
+  every input pin a capacitance range, and OpenSTA times early arrivals
+  with the smallest capacitance and late ones with the largest, so the two
+  differ without any derate. The reference register of ``clk`` at SS,
+  ``u_normalizer/red1_start[18]``, arrives at 288.6 and 301.1 ps without the
+  derate and at 274.1 and 316.2 ps with it, around a mean of 295.1 ps. The
+  tolerance held *d M* = 14.8 ps for this offset, and the measured offset is
+  21.0 ps.
+
+``flow/write_views.tcl`` now times the full constraints in a session of its
+own, keeps the transition that the driving cell gives at every input, and
+sets these transitions in the model's session in place of the driving cell
+(commit 4b43b61). ``checks/views_liberty.tcl`` takes the reference
+register's early and late arrivals from flat timing and uses the larger
+offset from the mean in place of *d M*. With the offset measured, its margin
+covers only the model's own approximations, and it was cut from 10 ps to
+5 ps after the first run below had measured them at up to 3.5 ps.
+
+V4 ran ``make -j2 views`` at commit 4b43b61 on R5's routed database from the
+flow with the parasitics of R5's sign-off run (three threads a session). It
+passed every check in 644 s. Its logs also held 576 warnings in each timing
+session, such as::
+
+    [WARNING STA-1648] .../parasitics/SS.spef line 601847, instance clkbuf_3_7_0_u_snapshot_rx/g_slot\[0\].u_gate.gated_clk:Y not found.
+
+The tree builder escapes the slash in the names of the 144 clock buffers
+behind the snapshot slots' gates (``clkbuf_3_7_0_u_snapshot_rx\/g_slot...``).
+Sign-off writes its own copy of the database with plain slashes and
+extracts from that, so with the flow's database those 288 pins read no
+parasitics. ``report_parasitic_annotation`` gave 1,344 unannotated and 16
+partly annotated drivers with the flow's database and 1,200 and 0 with
+sign-off's copy. V3 and V4 are affected, and so are the ECO stage E2 and
+any other session that reads the flow's database with sign-off's SPEF.
+``make views`` now reads sign-off's copy (``layout/final.odb`` of the
+sign-off run) and takes the GDS from the flow (commit ffe9aa6).
+
+V5 ran ``make -j2 views`` at commit ffe9aa6 on the layout and parasitics of
+R5's sign-off run and R5's GDS (``VIEWS_SIGNOFF`` and ``VIEWS_GDS`` set to
+the rebuild's folders, three threads a session). It took 773 s, wrote no
+STA-1648 warning, and passed every check::
+
+    views: lef PASS views_lef: PASS 19 passed, 0 failed
+    views: netlist PASS views_netlist: PASS 4 passed, 0 failed
+    views: liberty_SS PASS views_liberty: PASS SS: 648 slacks within tolerance of flat timing
+    views: liberty_FF PASS views_liberty: PASS FF: 648 slacks within tolerance of flat timing
+    views: stage_slack PASS stage_slack: PASS spread 150.0 ps <= 188.0 ps over 11 stages
+    views: fanout PASS fanout: PASS worst 22 loads <= 24 at g_lane[2].u_lane.stage6_accumulate[4]$_DFF_P_/QN over 3553 registers
+    make views exit 0 after 773 s
+
+The worst differences of V4 and V5, model less flat, are listed below in ps,
+with the port's tolerance in parentheses and the residual beyond the
+reference and derate terms. The reference term of ``clk`` was 20.4 ps at SS
+and 11.9 ps at FF in V4, and 21.0 and 11.9 ps in V5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 16 16 16 12 12
+
+   * - Run, corner
+     - Input setup
+     - Input hold
+     - Output setup
+     - Output hold
+     - Residual
+     - Verdict
+   * - V3, SS
+     - +34.3 (49.5)
+     - +52.2 (48.3)
+     - -7.0 (24.7)
+     - -17.3 (24.7)
+     - 14.5
+     - FAIL
+   * - V4, SS
+     - +46.7 (50.3)
+     - +39.2 (49.3)
+     - -23.9 (25.4)
+     - +5.5 (25.4)
+     - 3.5
+     - PASS
+   * - V5, SS
+     - +47.4 (50.9)
+     - +39.8 (49.9)
+     - -24.5 (26.0)
+     - +5.3 (14.3)
+     - 3.5
+     - PASS
+   * - V5, FF
+     - +27.5 (31.0)
+     - +21.9 (30.6)
+     - -14.7 (16.9)
+     - +2.9 (10.2)
+     - 2.8
+     - PASS
+
+The changed check was seen to fail on two bad inputs, each against V4's
+flat slacks at SS:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Bad input
+     - Output
+   * - the SS model written at 0 ps input transitions, as before the fix
+     - ``views_liberty: FAIL SS: 137 problems``, residual 8.7 ps at
+       ``scan_in[3]`` hold, exit 1
+   * - the FF model
+     - ``views_liberty: FAIL SS: 496 problems``, exit 1
+
+With the 10 ps margin the check would have passed the first of these, so
+the margin was cut before the model's fix was accepted. The FF model of
+V3, written at 0 ps transitions, passes the present check (residual
+0.3 ps), because the clock's transition at FF is 34 ps and the tree's
+first buffer depends on it less. The 1,200 drivers that read no parasitics
+even from sign-off's copy were not looked into. V5's models are the views
+of release 1.0, and the views of the ECO's database are not made.
