@@ -58,8 +58,8 @@ final: route
 # signoff-eco), and the flow's GDS. The sign-off run's copy of the database
 # is read because the parasitics were extracted from it: it writes the
 # slashes that the tree builder escapes in its names without the escape, and
-# with the flow's database 288 pins of the gated clock nets would read no
-# parasitics. Each corner's model is written in sessions of its own, and
+# with the flow's database and the SPEF's own divider 288 pins of the gated
+# clock nets would read no parasitics. Each corner's model is written in sessions of its own, and
 # every view is checked against the database before the target passes. The
 # target does not call the flow, because ORFS merges the GDS again on every
 # call of its finish target, even with nothing changed. VIEWS_FROM,

@@ -307,8 +307,10 @@ Sign-off writes its own copy of the database with plain slashes and
 extracts from that, so with the flow's database those 288 pins read no
 parasitics. ``report_parasitic_annotation`` gave 1,344 unannotated and 16
 partly annotated drivers with the flow's database and 1,200 and 0 with
-sign-off's copy. V3 and V4 are affected, and so are the ECO stage E2 and
-any other session that reads the flow's database with sign-off's SPEF.
+sign-off's copy. V3 and V4 are affected. The ECO stage reads the SPEF
+without setting the divider, and OpenSTA then finds both forms of the
+names: the flow's database read that way gave 1,200 and 0, as sign-off's
+copy does.
 ``make views`` now reads sign-off's copy (``layout/final.odb`` of the
 sign-off run) and takes the GDS from the flow (commit ffe9aa6).
 
