@@ -120,8 +120,8 @@ it, with the parasitics that run extracted from it (``build/signoff/eco``
 when the ECO has run, ``build/signoff/beam_refine`` otherwise), and takes
 the GDS from the flow. The sign-off copy is read because the tree builder
 escapes the slashes in the names of 144 clock buffers behind the snapshot
-slots' gates and sign-off writes them plain, so the parasitics do not match
-the flow's own database at 288 pins. ``VIEWS_SIGNOFF``, ``VIEWS_FROM``,
+slots' gates and sign-off writes them plain, so the parasitics, read with
+their own divider, do not match the flow's own database at 288 pins. ``VIEWS_SIGNOFF``, ``VIEWS_FROM``,
 ``VIEWS_PARASITICS`` and ``VIEWS_GDS`` name another run's files. The
 abstract and both netlists come from ``flow/write_views.tcl`` in one
 OpenROAD session. The tool's abstract obstructs every layer that the block
