@@ -392,5 +392,7 @@ the margin was cut before the model's fix was accepted. The FF model of
 V3, written at 0 ps transitions, passes the present check (residual
 0.3 ps), because the clock's transition at FF is 34 ps and the tree's
 first buffer depends on it less. The 1,200 drivers that read no parasitics
-even from sign-off's copy were not looked into. V5's models are the views
+in every case are the outputs of the tree builder's 1,200 dummy loads
+(``clkload*``), listed by ``report_parasitic_annotation
+-report_unannotated``. V5's models are the views
 of release 1.0, and the views of the ECO's database are not made.
