@@ -1,9 +1,10 @@
-=========================
-E2: ECO stage on R5
-=========================
+============================
+E2 and E3: ECO stage on R5
+============================
 
-E2 is the ECO stage rebuilt after E1 and run once on the routed database of
-R5, the clean rebuild of commit a649182. E1 had routed every net globally
+E2 is the ECO stage rebuilt after E1, tried on R5's clock-tree database and
+on a small block. E3 is its first run on the routed database of R5, the
+clean rebuild of commit a649182. E1 had routed every net globally
 again and then left the router the old wires of all but the 584 touched
 nets, which gave over a million markers in the first iteration. The stage
 now keeps the global routes that the database holds, and only the nets
@@ -61,46 +62,96 @@ threshold-swapped inverter was left unlocked and moved by 11 sites, so
 swapped cells are now locked too, and only the resized buffer moved. The
 retry on DRT-1231 was not exercised, since that error did not occur.
 
-Run on R5
-=========
+Run on R5 (E3)
+==============
 
-The stage did not run on R5 by the end of the session. R5's detailed route
-ended at 17:47 instead of about 16:10, and its sign-off run, whose
-parasitics the stage reads, had not ended at 18:10. The stage is run on
-R5 by copying R5's ``results/asap7/beam_refine/base``, its ``floorplan``
-folder and ``signoff/beam_refine/parasitics/{SS,FF}.spef`` into the build
-folder, then::
+E3 ran ``make eco NUM_CORES=8`` at commit ceecda6 on R5's routed database
+and the SS and FF parasitics of R5's sign-off run, copied with R5's flow
+folder into the build folder of a fresh clone. It started at 20:24 and
+stopped after 2 h 43 min, in its detailed route, with 176 violations left,
+so no ECO database, report or GDS was written and ``make signoff-eco`` was
+not run.
 
-    make eco NUM_CORES=8
-    signoff run signoff/beam_refine_eco.toml -j 8 --out build/signoff/eco
+The repair part did what the dry run did, at sign-off's figures. Before
+repair the session read the worst setup slack at SS and hold slack at FF of
+sign-off exactly::
 
-With a routed database in place but no sign-off parasitics, ``make eco``
-stopped before any tool ran, with ``eco: no sign-off parasitics in
-build/signoff/beam_refine/parasitics, run make signoff first`` and exit
-code 2. No figure of R5 changed, and the table below holds only the start.
+    worst slack max 7.3
+    worst slack min 5.8
+    [INFO FLW-0941] before repair: 2 endpoints under 10 ps of setup at SS, 108 under 10 ps of hold at FF
+    [INFO RSZ-0051] Resized 3 instances: 2 up, 0 up match, 0 down, 1 VT
+    [INFO RSZ-0032] Inserted 108 hold buffers.
+    max displacement            0.8 u
+    [INFO FLW-0942] 1 cells swapped threshold, 2 resized, 108 added, 1 moved, 0 removed
+    [INFO FLW-0943] 224 nets lose their wires for the ECO route
+
+The three setup changes are in the quantizer. Every hold buffer (BUFx2) went
+on the scan input of a normalizer register, and the repair's own estimate
+of the worst hold slack at FF rose from 5.8 to 10.0 ps. One resized cell
+moved by one site, and no locked cell moved.
+
+The detailed route took 11 min for pin access and then 27 to 31 min an
+iteration while it ripped up every window, at 34 to 37 GB. Its second
+iteration stopped on the error that the stage retries::
+
+    [INFO DRT-0199]   Number of violations = 279.
+    [INFO DRT-0199]   Number of violations = 174.
+    [ERROR DRT-1231] Pin u_snapshot_rx/g_slot\[14\].data\[10\]$_DFF_P_/D does not have access point
+    [INFO FLW-0944] u_snapshot_rx/write_data\[10\] loses its wires after DRT-1231 on u_snapshot_rx/g_slot\[14\].data\[10\]$_DFF_P_/D
+
+The second route ran 1 h 13 min. Its violations went 456, 350, 356 and 178
+in the iterations that rip up every window, and stayed at 176 from the sixth
+iteration to the 64th, about a minute each::
+
+    [INFO DRT-0199]   Number of violations = 176.
+    [ERROR FLW-0945] ECO: 176 routing violations left, database kept as _failed
+
+Of the 176 markers, 158 are metal spacing and 18 are shorts, all on M1 and
+M2. Only 21 lie within 2 um of a cell that the ECO added, resized or moved.
+The others lie a median of 44 um away, at the output pins of clock buffers
+(``clkbuf_3_3_0_clk_regs``, ``delaybuf_0_clk``, the buffers behind the
+snapshot slots' gates) against the VDD and VSS rails, on nets that the ECO
+did not touch. Those nets' wires did change: ``clknet_0_clk`` holds 61 wire
+elements after the route against 37 in R5. So the router rerouted clock
+nets that it had been given routed, and left them against the rails. Why
+it ripped them up is not yet known. The 15 nets with the tree's
+non-default rule (double spacing) among the markers suggest one cause, and
+a route of R5 with no change at all, which shows whether the router finds
+violations on R5's own wires, is the next step (E4 below).
+
+The help for ECOs on this kind of flow gives a second way: destroy every
+signal wire, keep the global routes, and route the whole block again. On
+this machine that is a detailed route of about 2 h 20 min, as in R5.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Start (R4, X7)
-     - After E2
+     - Start (R5, X8)
+     - After E3
    * - Setup slack, SS
      - +7.3 ps
-     - not run
+     - not signed off (no database)
    * - Hold slack, FF
      - +5.8 ps
-     - not run
-   * - Router violations, DRC
-     - 0, 0
-     - not run
+     - not signed off (repair estimate 10.0 ps)
+   * - Router violations
+     - 0
+     - 176 (stage failed)
+   * - Cells changed
+     - \-
+     - 1 swapped, 2 resized, 108 added, 1 moved, 0 removed
+   * - Time, memory
+     - \-
+     - 2 h 43 min to the failure, 37 GB peak
 
 Unchecked
 =========
 
-The stage has not yet run on a routed database of this block, so its time,
-memory and the size of its incremental route are unknown, and the
+The stage has not ended on a routed database of this block, so the
 configuration ``signoff/beam_refine_eco.toml`` has been validated but not
-run. Its ``frozen`` check may count the resized cells that legalization
-moves, which then stand under ``except`` with their reason. ``make signoff``
-does not yet include the ECO.
+run, and its ``frozen`` check, which may count the resized cell that
+legalization moved, has not been seen. ``make signoff`` does not include
+the ECO, because no change has been asked for as an ECO and the release is
+the flow's database. The retry on DRT-1231 was exercised once in E3 and
+worked.
