@@ -327,6 +327,9 @@ STA-1648 warning, and passed every check::
     views: fanout PASS fanout: PASS worst 22 loads <= 24 at g_lane[2].u_lane.stage6_accumulate[4]$_DFF_P_/QN over 3553 registers
     make views exit 0 after 773 s
 
+The two reports of V5 are excerpted in ``v5_stage_slack.txt`` and
+``v5_fanout.txt``.
+
 The worst differences of V4 and V5, model less flat, are listed below in ps,
 with the port's tolerance in parentheses and the residual beyond the
 reference and derate terms. The reference term of ``clk`` was 20.4 ps at SS
