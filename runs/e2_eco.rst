@@ -114,10 +114,7 @@ snapshot slots' gates) against the VDD and VSS rails, on nets that the ECO
 did not touch. Those nets' wires did change: ``clknet_0_clk`` holds 61 wire
 elements after the route against 37 in R5. So the router rerouted clock
 nets that it had been given routed, and left them against the rails. Why
-it ripped them up is not yet known. The 15 nets with the tree's
-non-default rule (double spacing) among the markers suggest one cause, and
-a route of R5 with no change at all, which shows whether the router finds
-violations on R5's own wires, is the next step (E4 below).
+it ripped them up is found by E4 below.
 
 The help for ECOs on this kind of flow gives a second way: destroy every
 signal wire, keep the global routes, and route the whole block again. On
@@ -144,6 +141,29 @@ this machine that is a detailed route of about 2 h 20 min, as in R5.
    * - Time, memory
      - \-
      - 2 h 43 min to the failure, 37 GB peak
+
+Route of R5 with no change (E4)
+===============================
+
+E4 gave R5's routed database to the router with no change at all: the
+same session as the stage's route (fillers removed, the platform's routing
+layers, ``global_route -start_incremental`` and ``-end_incremental``), then
+``detailed_route -droute_end_iter 1`` on eight threads. The router assigned
+tracks to every net again and ripped up every window in both iterations,
+27 min each at 34 GB, and ended with violations on wires that had been
+clean in R5::
+
+    [INFO DRT-0199]   Number of violations = 156.
+    [INFO DRT-0199]   Number of violations = 156.
+
+All 156 are metal spacing on M1 (55) and M2 (101), and 155 of them involve
+a clock net, 130 of those against VDD or VSS. Every marker position of E4
+(147 distinct, to 0.1 um) is also one of E3's. So E3's failure does not come
+from the ECO's changes: the router, run again on R5's finished wires,
+reroutes the clock nets at the clock buffers' output pins and leaves them
+against the rails, which it then cannot clear. The 20 marker positions of
+E3 that E4 does not have all lie on or within 0.5 um of a cell that the ECO
+added, sized or moved, so those 20 come from the ECO's own changes.
 
 Unchecked
 =========
