@@ -133,3 +133,8 @@ A rehearsal of CI (``.ci/run`` on a fresh clone of cade0f1 with an empty
 HOME) passed in 40 min 11 s, on a machine loaded by X9 and R5's own checks:
 the RTL branch in 658 s, the layout branch in 2,410 s. The unloaded figure
 of ``runs/ci_timing.rst`` (20 min 35 s) was not measured again.
+
+A later rehearsal, on a fresh clone of a6ee271 with an empty HOME, passed in
+38 min 45 s on a machine loaded by the router probe E4 and E5 (eight
+threads): the RTL branch in 661 s, the layout branch in 2,325 s, with the
+early run's five checks and the floorplan check's 49 items passing.
