@@ -328,7 +328,8 @@ STA-1648 warning, and passed every check::
     make views exit 0 after 773 s
 
 The two reports of V5 are excerpted in ``v5_stage_slack.txt`` and
-``v5_fanout.txt``.
+``v5_fanout.txt``. V3's row ``views_liberty_SS`` was taken out of the
+pending list of the sign-off folder after V5, which left the list empty.
 
 The worst differences of V4 and V5, model less flat, are listed below in ps,
 with the port's tolerance in parentheses and the residual beyond the
