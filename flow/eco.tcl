@@ -243,6 +243,21 @@ proc route_block {changes} {
   error "ECO: detailed route still stops with DRT-1231 after three attempts"
 }
 
+# In a new session the router takes the tree's non-default rules (double
+# spacing) as a reason to reroute the clock nets' finished wires, and leaves
+# them against the rails at the clock buffers' pins (E4: 156 violations on
+# R5 with no change). The rules are taken off for the route, which then
+# keeps those wires, and put back after it.
+set rules {}
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL"} {
+    lappend rules $net $rule
+    $net setNonDefaultRule NULL
+  }
+}
+utl::info FLW 947 "[expr {[llength $rules] / 2}] nets route without their non-default rule"
+
 route_block $changes
 
 # Rerouted long nets can break the antenna rule again.
@@ -251,6 +266,10 @@ for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
   route_block $changes
 }
 close $changes
+
+foreach {net rule} $rules {
+  $net setNonDefaultRule $rule
+}
 
 set violations [drt::detailed_route_num_drvs]
 if {$violations > 0 || [check_antennas] > 0} {
