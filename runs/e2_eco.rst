@@ -114,7 +114,7 @@ snapshot slots' gates) against the VDD and VSS rails, on nets that the ECO
 did not touch. Those nets' wires did change: ``clknet_0_clk`` holds 61 wire
 elements after the route against 37 in R5. So the router rerouted clock
 nets that it had been given routed, and left them against the rails. Why
-it ripped them up is found by E4 below.
+it ripped them up is found by E4 and E5 below.
 
 The help for ECOs on this kind of flow gives a second way: destroy every
 signal wire, keep the global routes, and route the whole block again. On
@@ -164,6 +164,23 @@ reroutes the clock nets at the clock buffers' output pins and leaves them
 against the rails, which it then cannot clear. The 20 marker positions of
 E3 that E4 does not have all lie on or within 0.5 um of a cell that the ECO
 added, sized or moved, so those 20 come from the ECO's own changes.
+
+Route of R5 without the non-default rules (E5)
+==============================================
+
+The tree gives 47 nets a non-default rule of double spacing
+(``CTS_NDR_1``), and 15 of them carry E3's markers. E5 repeated E4 with
+these rules taken off every net before the global and detailed route, and
+the router then kept R5's wires::
+
+    PROBE non-default rules cleared on 47 nets
+    [INFO DRT-0199]   Number of violations = 0.
+
+The route ended after its first iteration, which took 22 min. The stage
+now takes the rules off before its detailed route and puts them back
+after it (commit 1c534d8). Nets that the ECO reroutes then keep the default
+spacing from the clock wires, not the double spacing of the rule. E6 is the
+stage's run with this change.
 
 Unchecked
 =========
