@@ -497,6 +497,15 @@ that the stage does not give. Each run has a record in this folder.
      - 0
      - \-
      - ``e2_eco.rst``
+   * - E6
+     - ECO on the routed R5, non-default rules off for the route
+     - +13.2
+     - 0
+     - +8.8
+     - \-
+     - 0
+     - \-
+     - ``e2_eco.rst``
 
 Area is cells and macros. P1 holds ideal clocks and placement parasitics, and
 its hold figure is before hold repair. I1 and P6 to P8 hold ideal clocks and
@@ -507,11 +516,12 @@ tree's repair, read with the project's constraints, and H5 the flow's report
 at global route. E2 holds the ECO's dry run on R5's clock tree database, at
 placement parasitics and the slow corner alone. E3 holds the ECO session's
 figures before its repair, with sign-off's parasitics, and its router's
-violations, and E4 and E5 the router's violations alone. R1, X1, R2 and X3 hold
+violations, and E4 and E5 the router's violations alone. E6 holds the
+ECO's figures after its route, with its own extraction, not sign-off's. R1, X1, R2 and X3 hold
 sign-off's figures with extracted parasitics, as do R4, X4 to X7, R5, X8, X9
 and W2. Their hold column is the worst at FF in ``func`` and, for X1, the worst
 in ``shift``. P4 repeated P3 exactly and has no row, as did I2 with I1. P1,
 C1, C2 and G1 are of the RTL before the lane's area rework. P2 to R1, X1 and
 E1 are of the RTL before the freeze, and P5, R2, X3 and R3 are of the frozen
-RTL. R4, X4 to X7, I1, R5, X8, X9, P6 to P8, H1 to H5, W1, W2, V1 to V5 and E2 to E5
+RTL. R4, X4 to X7, I1, R5, X8, X9, P6 to P8, H1 to H5, W1, W2, V1 to V5 and E2 to E6
 are of the RTL with the normalizer cut again after the freeze.

@@ -182,13 +182,43 @@ after it (commit 1c534d8). Nets that the ECO reroutes then keep the default
 spacing from the clock wires, not the double spacing of the rule. E6 is the
 stage's run with this change.
 
+ECO with the rules taken off (E6)
+=================================
+
+E6 ran ``make eco NUM_CORES=12`` at commit 1c534d8 on the same copy of R5.
+The repair made exactly E3's changes, and the detailed route ended clean
+in 33 min, at 38.7 GB::
+
+    [INFO FLW-0942] 1 cells swapped threshold, 2 resized, 108 added, 1 moved, 0 removed
+    [INFO FLW-0943] 224 nets lose their wires for the ECO route
+    [INFO FLW-0947] 47 nets route without their non-default rule
+    [INFO DRT-0199]   Number of violations = 123.
+    [INFO DRT-0199]   Number of violations = 18.
+    [INFO DRT-0199]   Number of violations = 24.
+    [INFO DRT-0199]   Number of violations = 1.
+    [INFO DRT-0199]   Number of violations = 1.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO ANT-0002] Found 0 net violations.
+    worst slack max 13.2
+    worst slack min 8.8
+    [INFO FLW-0941] after repair: 0 endpoints under 10 ps of setup at SS, 61 under 10 ps of hold at FF
+
+The stage's own session took 47 min, against 2 h 43 min for E3's failure.
+The slacks after repair are read with the stage's own extraction, whose via
+resistances differ from sign-off's, so they are not sign-off's figures. By
+them setup at SS rose from +7.3 to +13.2 ps and hold at FF from +5.8 to
++8.8 ps, short of the 10 ps that the ECO aims at on 61 endpoints. The
+flow's final report and GDS of the ECO were still being written when this
+record was made, and ``make signoff-eco`` has not run, so the ECO's
+database is not signed off and its ``frozen`` check has not been seen.
+
 Unchecked
 =========
 
-The stage has not ended on a routed database of this block, so the
-configuration ``signoff/beam_refine_eco.toml`` has been validated but not
-run, and its ``frozen`` check, which may count the resized cell that
-legalization moved, has not been seen. ``make signoff`` does not include
+The stage ended on the routed block once (E6), but its sign-off run has
+not been made, so the configuration ``signoff/beam_refine_eco.toml`` has
+been validated and not run, and its ``frozen`` check, which may count the
+resized cell that legalization moved, has not been seen. ``make signoff`` does not include
 the ECO, because no change has been asked for as an ECO and the release is
 the flow's database. The retry on DRT-1231 was exercised once in E3 and
 worked.
