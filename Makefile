@@ -108,8 +108,11 @@ signoff: final
 $(ECO_RESULTS)/6_final.gds:
 	$(MAKE) eco
 
+# SIGNOFF_FLAGS=--record renews the ECO's rows in runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
 signoff-eco: $(ECO_RESULTS)/6_final.gds
-	$(SIGNOFF) run signoff/beam_refine_eco.toml -j $(THREADS) --out $(SIGNOFF_OUT)/eco
+	$(SIGNOFF) run signoff/beam_refine_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/eco
 
 # -----------------------------------------------------------------------------
 # Clock insertion delay

@@ -285,10 +285,15 @@ filler_placement $::env(ECO_FILL_CELLS)
 check_placement
 global_connect
 
+# The database is written before the extraction. extract_parasitics orders
+# every net's wires again, and that rewrite is not faithful: on R5 it dropped
+# all patch shapes (the M2 end caps at the vias) and rewrote paths that the
+# GDS stream then joins, so that E6's GDS broke the via enclosure and corner
+# spacing rules and lacked 21 wire ends of the database.
+write_db $::env(ECO_OUT)
+
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $::env(ECO_REPORT_DIR)/eco.spef
 read_spef $::env(ECO_REPORT_DIR)/eco.spef
 report_margins "after repair"
-
-write_db $::env(ECO_OUT)

@@ -166,7 +166,10 @@ ECO_LOGS          = $(FLOW_WORK)/logs/asap7/beam_refine/eco
 ECO_REPORTS       = $(FLOW_WORK)/reports/asap7/beam_refine/eco
 ECO_SPEF_DIR     ?= $(SIGNOFF_OUT)/beam_refine/parasitics
 ECO_SETUP_MARGIN ?= 10
-ECO_HOLD_MARGIN  ?= 10
+# Hold is repaired 2 ps above the sign-off goal of 10 ps: the rerouted nets'
+# parasitics differ from those that the repair reads (E6: 9.92 ps at
+# sign-off after a repair to 10 ps).
+ECO_HOLD_MARGIN  ?= 12
 ECO_FILL_CELLS    = $(foreach flavour,L SL,$(addsuffix _ASAP7_75t_$(flavour),FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10))
 
 $(FLOW_RESULTS)/6_final.odb:
