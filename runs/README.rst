@@ -506,6 +506,33 @@ that the stage does not give. Each run has a record in this folder.
      - 0
      - \-
      - ``e2_eco.rst``
+   * - X10
+     - sign-off of E6, ``make signoff-eco`` (failed)
+     - +13.2
+     - 0
+     - +9.9
+     - \-
+     - 28,985
+     - 19,604
+     - ``e2_eco.rst``
+   * - E7
+     - ECO on the routed R5, database written before extraction
+     - +13.2
+     - 0
+     - +9.3
+     - \-
+     - 0
+     - \-
+     - ``e2_eco.rst``
+   * - X11
+     - sign-off of E7, ``make signoff-eco``, ``--record``
+     - +13.2
+     - 0
+     - +12.0
+     - \-
+     - 0
+     - 19,615
+     - ``e2_eco.rst``
 
 Area is cells and macros. P1 holds ideal clocks and placement parasitics, and
 its hold figure is before hold repair. I1 and P6 to P8 hold ideal clocks and
@@ -516,12 +543,14 @@ tree's repair, read with the project's constraints, and H5 the flow's report
 at global route. E2 holds the ECO's dry run on R5's clock tree database, at
 placement parasitics and the slow corner alone. E3 holds the ECO session's
 figures before its repair, with sign-off's parasitics, and its router's
-violations, and E4 and E5 the router's violations alone. E6 holds the
-ECO's figures after its route, with its own extraction, not sign-off's. R1, X1, R2 and X3 hold
-sign-off's figures with extracted parasitics, as do R4, X4 to X7, R5, X8, X9
-and W2. Their hold column is the worst at FF in ``func`` and, for X1, the worst
+violations, and E4 and E5 the router's violations alone. E6 and E7 hold the
+ECO's figures after its route, with its own extraction, not sign-off's.
+X10's DRC column is its count of M2 minimum-area markers from the routing
+check; its deck also failed (24,301 V1.M2.EN.2 markers on 77 of 384 windows). R1, X1, R2 and X3 hold
+sign-off's figures with extracted parasitics, as do R4, X4 to X7, R5, X8, X9,
+X10, X11 and W2. Their hold column is the worst at FF in ``func`` and, for X1, the worst
 in ``shift``. P4 repeated P3 exactly and has no row, as did I2 with I1. P1,
 C1, C2 and G1 are of the RTL before the lane's area rework. P2 to R1, X1 and
 E1 are of the RTL before the freeze, and P5, R2, X3 and R3 are of the frozen
-RTL. R4, X4 to X7, I1, R5, X8, X9, P6 to P8, H1 to H5, W1, W2, V1 to V5 and E2 to E6
-are of the RTL with the normalizer cut again after the freeze.
+RTL. R4, X4 to X7, I1, R5, X8, X9, P6 to P8, H1 to H5, W1, W2, V1 to V5, E2 to E7, X10 and
+X11 are of the RTL with the normalizer cut again after the freeze.

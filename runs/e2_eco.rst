@@ -208,17 +208,165 @@ The slacks after repair are read with the stage's own extraction, whose via
 resistances differ from sign-off's, so they are not sign-off's figures. By
 them setup at SS rose from +7.3 to +13.2 ps and hold at FF from +5.8 to
 +8.8 ps, short of the 10 ps that the ECO aims at on 61 endpoints. The
-flow's final report and GDS of the ECO were still being written when this
-record was made, and ``make signoff-eco`` has not run, so the ECO's
-database is not signed off and its ``frozen`` check has not been seen.
+flow's final report and GDS of the variant ``eco`` were cut off by the end
+of that session and were made again afterwards with ORFS's ``do-6_report
+do-gds`` on the same database (12 min).
+
+Sign-off of E6 (X10)
+====================
+
+A run of ``frozen`` alone first failed on the one resized cell that the
+legalization moved, as the configuration's comment expected::
+
+    FAIL  frozen       9 of 10 items passed, 204 s
+            fail placement: 1 changes: u_quantizer._11682_ (was 98.82 41.85 MX, is 98.766 41.85 MX)
+
+That cell is now listed under ``except`` in ``signoff/beam_refine_eco.toml``
+with its reason. X10 then ran ``make signoff-eco THREADS=12`` on E6's layout
+(46 min 49 s, 12.7 GB) and ended in ``SIGNOFF FAIL``; its verdict lines are
+in ``x10_signoff_eco.txt``. Passed: lock, size, structure, design, bench,
+equiv, placement, coverage, crossings, frozen (with the one exception),
+parasitics, electrical, slack, corners, grid, gatesim, macros, power,
+exceptions, constrained, clocks, sdc, mutants, rtl and ir. Failed:
+
+- ``routing``: 28,985 M2 minimum-area markers, 7,327 corner-spacing markers
+  on M2 to M6 and a few end-of-line and spacing markers, with the tool's
+  note ``no wire has a patch: extract_parasitics drops them, so write the
+  database and the DEF before it``.
+- ``drc``: on 77 of 384 windows, 24,301 of V1.M2.EN.2 (enclosure of V1 by
+  M2), 1,422 of M3.S.6, 158 of M2.S.6 and 13 of V1.S.3, none of which R5's
+  layout has.
+- ``lvs`` and ``drc``: ``gds/wires``, 21 wire ends of the database missing
+  from the GDS, all on M2.
+- ``goals``: hold 9.923 ps at FF against the goal of 10 ps. Setup was
+  +13.2 ps at SS (goal 7 ps) and no cell was removed.
+- ``record``: ``runs/signoff.csv`` had no row for ``beam_refine-eco``.
+
+The frozen check counted 75,226 rerouted nets, against 224 nets that the
+stage took the wires off.
+
+Cause: the stage wrote its database after its own extraction
+=============================================================
+
+The stage ran ``extract_parasitics`` for its after-repair report and wrote
+the database after it. A probe on R5's routed database alone (read,
+``extract_parasitics`` with the platform's rules, ``write_def``; 1 min)
+shows what the extraction does to the wires: the NETS section of R5's DEF
+holds 174,420 patch rectangles (``RECT``, the M2 end caps at the vias) and
+after the extraction none, with every net's paths written again in another
+order. E6's DEF has the same pattern: no ``RECT`` and the same path forms.
+The missing end caps are the DRC and routing markers above. The rewritten
+paths also hold 466 places where a segment ends on a plain point and the
+next one ends with an explicit extension; the GDS stream (KLayout 0.30.8)
+joins such collinear points into one path and so drops the first
+segment's half-width end, which gave 22 warnings ``Joining path ...
+because of short-edged begin or end segments`` in E6's merge log, against
+none in R5's, and the 21 wire ends that ``gds/wires`` found. A probe
+stream of E6's DEF with those 466 paths cut at the plain point (the same
+geometry by the DEF standard) made ``lvs`` pass (7 of 7 items, 241 s), but
+left the missing patches, so it was not adopted; the cause is fixed
+instead.
+
+The stage now writes its database before the extraction, as ORFS's final
+report does, and extracts only to report the margins after repair. The
+hold margin of the repair was raised from 10 to 12 ps, 2 ps above the
+sign-off goal, because X10 read 9.923 ps after a repair to 10 ps on
+sign-off's parasitics of R5: the rerouted nets' parasitics differ from
+those that the repair reads. E7 is the stage's run with both changes.
+
+ECO with the database written before the extraction (E7)
+========================================================
+
+E7 ran ``make eco NUM_CORES=12`` at commit 711869a on a copy of R5's flow
+folder and sign-off parasitics. With the hold margin at 12 ps the repair
+found 258 endpoints under it at FF and added 258 hold buffers (BUFx2); the
+setup repair made E3's three changes::
+
+    [INFO FLW-0941] before repair: 2 endpoints under 10 ps of setup at SS, 258 under 12 ps of hold at FF
+    [INFO FLW-0942] 1 cells swapped threshold, 2 resized, 258 added, 1 moved, 0 removed
+    [INFO FLW-0943] 524 nets lose their wires for the ECO route
+    [INFO FLW-0947] 47 nets route without their non-default rule
+    [INFO DRT-0199]   Number of violations = 288.
+    [INFO DRT-0199]   Number of violations = 37.
+    [INFO DRT-0199]   Number of violations = 33.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO ANT-0002] Found 0 net violations.
+    worst slack max 13.2
+    worst slack min 9.3
+    [INFO FLW-0941] after repair: 0 endpoints under 10 ps of setup at SS, 138 under 12 ps of hold at FF
+
+Of the 258 buffers, 251 drive scan inputs (SI) of normalizer flops, 3
+drive normalizer inverters on such a path, and 4 drive another new hold
+buffer; none is outside the normalizer (read from E7's database). The
+moved cell is again the resized ``u_quantizer/_11682_``, by one site. The
+detailed route took 29 min 25 s at a peak of 38.4 GB, the stage's session
+46 min and the whole ``make eco`` with the final report and GDS 59 min
+17 s. The slacks after repair are again the stage's own extraction.
+E7's DEF holds 174,594 patch rectangles (R5's: 174,420), its GDS merge log
+has no ``Joining path`` warning, and the path check used on E6 finds no
+path to cut.
+
+Sign-off of E7 (X11)
+====================
+
+X11 ran ``make signoff-eco THREADS=12 SIGNOFF_FLAGS=--record`` at commit
+711869a on E7's layout. It ended in ``SIGNOFF PASS`` (39 min 15 s, 12.8
+GB); its verdict lines are in ``x11_signoff_eco.txt``, and its figures are
+the rows ``beam_refine-eco`` of ``signoff.csv``::
+
+    PASS  frozen       11 of 11 items passed, 607 s
+    PASS  lvs          7 of 7 items passed, 809 s
+    PASS  drc          3 of 3 items passed, 2063 s
+    PASS  routing      5 of 5 items passed, 2163 s
+    PASS  goals        6 of 6 items passed, 0 s
+    SIGNOFF PASS beam_refine-eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Against R5's sign-off figures (``report.json`` of R5's sign-off folder)
+the ECO's layout measures:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Figure (sign-off's)
+     - R5
+     - E7 (X11)
+   * - worst setup slack, SS, ``func``
+     - +7.3 ps
+     - +13.2 ps
+   * - worst hold slack, FF
+     - +5.8 ps
+     - +12.0 ps
+   * - worst hold slack, TT and SS
+     - +11.9 and +21.7 ps
+     - +19.3 and +31.9 ps
+   * - cell area
+     - 15,663.9 um2
+     - 15,682.7 um2
+   * - wire length
+     - 517,407 um
+     - 517,501 um
+   * - power (TT, sign-off's activity)
+     - 87.691 mW
+     - 87.692 mW
+
+The frozen check counted 258 cells added, 3 resized, 1 moved (the listed
+exception), 0 removed and 610 nets rerouted: the 524 whose wires the stage
+took off and 86 that the router changed beside them. The router's and the
+deck's markers were 0, with 35,820 markers in rules that stock blocks break
+too, which the tool does not judge. The ECO's layout is signed off; the
+release stays the flow's database (R5), because no change has been asked
+for as an ECO.
 
 Unchecked
 =========
 
-The stage ended on the routed block once (E6), but its sign-off run has
-not been made, so the configuration ``signoff/beam_refine_eco.toml`` has
-been validated and not run, and its ``frozen`` check, which may count the
-resized cell that legalization moved, has not been seen. ``make signoff`` does not include
-the ECO, because no change has been asked for as an ECO and the release is
-the flow's database. The retry on DRT-1231 was exercised once in E3 and
-worked.
+``make signoff`` does not include the ECO. The retry on DRT-1231 was
+exercised once in E3 and worked, and not in E6 or E7. The nets that the ECO
+reroutes keep only default spacing from the clock wires while the tree's
+non-default rules are off; the routing and drc checks of X11 found no
+marker, but no check compares them with the rule's double spacing (the
+tool notes that nets with a non-default rule were held to the LEF's
+spacing). The GDS stream's joining of collinear points was met only on
+wires that the extraction had rewritten; the flow's own databases (R5,
+E7) have no such path, and ``lvs`` would report one.

@@ -14,3 +14,18 @@ beam_refine,setup_slack_ns,0.00733
 beam_refine,synth_cells,102686
 beam_refine,timed_endpoints,64316
 beam_refine,wire_length_um,517407
+beam_refine-eco,bench_report_cycles,4663
+beam_refine-eco,bench_snapshot_cycles,128
+beam_refine-eco,cell_area_um2,15682.7
+beam_refine-eco,core_area_um2,35278.9
+beam_refine-eco,die_area_um2,36279.7
+beam_refine-eco,excepted_endpoints,348
+beam_refine-eco,exceptions,17
+beam_refine-eco,hold_slack_ns,0.01202
+beam_refine-eco,max_delays_ns,14.941
+beam_refine-eco,period_ns,0.941
+beam_refine-eco,power_mw,87.6918
+beam_refine-eco,setup_slack_ns,0.013199
+beam_refine-eco,synth_cells,102686
+beam_refine-eco,timed_endpoints,64316
+beam_refine-eco,wire_length_um,517501
