@@ -51,6 +51,12 @@ ci:
 # -k lets the checks that do not depend on a failed one still report.
 ci-branch-rtl: BRANCH_FLAGS = THREADS=$(CI_RTL_THREADS)
 
+# The layout branch stops the flow after global placement and runs the early
+# sign-off run and the floorplan check on that database. The two placement
+# steps after it (resizing and legalization, 11 min of 37 in a rehearsal of
+# CI) are left to make place and the full flow.
+ci-branch-layout: BRANCH_FLAGS = PLACE_TARGET=global-place PLACED_DB=$(FLOW_RESULTS)/3_3_place_gp.odb
+
 $(addprefix ci-branch-,$(CI_BRANCHES)): ci-branch-%:
 	@echo "ci: $* branch started at $$(date +%T), log in $(CI_LOGS)/$*.log"
 	@start=$$(date +%s); \
@@ -66,10 +72,10 @@ ci-layout: flow-ci early check-floorplan
 function:
 	$(SIGNOFF) run $(SIGNOFF_CFG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
 
-flow-ci: place
+flow-ci: $(PLACE_TARGET)
 
-early: place
-	$(SIGNOFF) run $(SIGNOFF_CFG) -j $(THREADS) --early $(FLOW_RESULTS)/3_place.odb --out $(SIGNOFF_OUT)/early
+early: $(PLACE_TARGET)
+	$(SIGNOFF) run $(SIGNOFF_CFG) -j $(THREADS) --early $(PLACED_DB) --out $(SIGNOFF_OUT)/early
 
 # -----------------------------------------------------------------------------
 # Reference model and cases

@@ -17,7 +17,7 @@ FLOW_RESULTS   = $(FLOW_WORK)/results/asap7/beam_refine/base
 ORFS           = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
                  WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
-.PHONY: synth floorplan place cts route final eco views views-write views-abstract views-check check-floorplan check-routed flow-clean
+.PHONY: synth floorplan place global-place cts route final eco views views-write views-abstract views-check check-floorplan check-routed flow-clean
 
 # Stages whose input files changed in content are removed first; the rest are
 # kept whatever their dates.
@@ -43,6 +43,14 @@ floorplan: synth
 
 place: floorplan
 	$(ORFS) place
+
+# Global placement alone, and the database that the early run and the
+# floorplan check read: the placed one, or in CI the globally placed one
+PLACE_TARGET ?= place
+PLACED_DB    ?= $(FLOW_RESULTS)/3_place.odb
+
+global-place: floorplan
+	$(ORFS) $(FLOW_RESULTS)/3_3_place_gp.odb
 
 cts: place
 	$(ORFS) cts
@@ -189,9 +197,9 @@ eco: $(FLOW_RESULTS)/6_final.odb
 	cp $(FLOW_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
-check-floorplan: place
+check-floorplan: $(PLACE_TARGET)
 	$(OPENROAD) -python -exit flow/check_floorplan.py --floorplan $(FLOW_RESULTS)/2_floorplan.odb \
-	  --placed $(FLOW_RESULTS)/3_place.odb --summary $(FLOW_WORK)/floorplan/floorplan.json --config $(FLOW_CONFIG)
+	  --placed $(PLACED_DB) --summary $(FLOW_WORK)/floorplan/floorplan.json --config $(FLOW_CONFIG)
 
 flow-clean:
 	rm -rf $(FLOW_WORK)
