@@ -533,6 +533,24 @@ that the stage does not give. Each run has a record in this folder.
      - 0
      - 19,615
      - ``e2_eco.rst``
+   * - I3
+     - continuous integration through detailed placement, 36 min 36 s
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``ci_timing.rst``
+   * - I4
+     - continuous integration through global placement, 23 min 16 s
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``ci_timing.rst``
 
 Area is cells and macros. P1 holds ideal clocks and placement parasitics, and
 its hold figure is before hold repair. I1 and P6 to P8 hold ideal clocks and
@@ -552,5 +570,5 @@ X10, X11 and W2. Their hold column is the worst at FF in ``func`` and, for X1, t
 in ``shift``. P4 repeated P3 exactly and has no row, as did I2 with I1. P1,
 C1, C2 and G1 are of the RTL before the lane's area rework. P2 to R1, X1 and
 E1 are of the RTL before the freeze, and P5, R2, X3 and R3 are of the frozen
-RTL. R4, X4 to X7, I1, R5, X8, X9, P6 to P8, H1 to H5, W1, W2, V1 to V5, E2 to E7, X10 and
-X11 are of the RTL with the normalizer cut again after the freeze.
+RTL. R4, X4 to X7, I1, R5, X8, X9, P6 to P8, H1 to H5, W1, W2, V1 to V5, E2 to E7, X10,
+X11, I3 and I4 are of the RTL with the normalizer cut again after the freeze.

@@ -114,3 +114,39 @@ of its own that the test ends on an interrupt. This was seen once on a test
 stopped 40 seconds in. A test with the self-test and the flow made to fail
 on purpose failed with both branches marked ``FAILED``, while the function
 run and the RTL own checks still ran and passed.
+
+I3 and I4: the layout branch after the closure runs
+====================================================
+
+I3 is the test command at commit 041c610, run by ``.ci/run`` on a fresh
+clone with an empty home folder and the machine otherwise idle. It passed
+in 36 min 36 s::
+
+    ci: rtl branch passed after 673 s
+    ci: layout branch passed after 2195 s
+
+Its step times, from the flow's logs, show where the layout branch had
+grown since I2: synthesis 7 min 46 s, floorplan 2 min 58 s, global
+placement 11 min 38 s, and the resizing and legalization steps after it 4
+min 59 s and 5 min 40 s. The early run and the floorplan check took about
+2 min. Neither the early run nor the floorplan check needs those last two
+placement steps: the early run judges constraints and the tap rule, and
+the floorplan check the outline, macros, pins, the M7 reservation and the
+scan chains, which the flow stitches at the end of global placement.
+
+At commit 2889719 the layout branch stops the flow after global placement
+(``3_3_place_gp.odb``) and runs the early run and the floorplan check on
+that database; ``make place``, ``early`` and ``check-floorplan`` outside CI
+still use the legalized ``3_place.odb``. I4 is the test command at that
+commit, run the same way as I3. It passed in 23 min 16 s::
+
+    ci: rtl branch passed after 561 s
+    ci: layout branch passed after 1395 s
+
+The early run passed its five checks (lock, placement, constrained,
+exceptions, sdc) and the floorplan check 49 of 49 items. Synthesis took 6
+min 24 s and global placement 10 min 39 s. I3's and I4's
+``3_3_place_gp.odb`` equal R5's byte for byte (SHA-1 3dca533a8b1e), as in
+I2. The test stays 3 min over the 20 minutes aimed at; the rest of it is
+synthesis and global placement at the flow's own settings, which were not
+changed.
