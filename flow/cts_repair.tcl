@@ -4,9 +4,43 @@
 
 global sram_clock_pins
 
-# Each SRAM clock pin joins the nearest leaf net that clocks scan flops.
+# SRAM clock branches
+# The SRAM inputs need 50 ps of hold. Hung on register leaves, the SRAMs were
+# clocked up to 20 ps after the flops, and 3,951 of R5's 9,909 hold buffers
+# served their inputs. Each SRAM therefore gets a buffer of its own, fed from
+# the tree two buffer stages above the nearest free register leaf, so that it
+# is clocked about two stages ahead of the flops around it. Its inputs keep
+# about 495 ps of setup slack at SS (H3).
+set block [ord::get_db_block]
+set stages_ahead 2
+
+proc clock_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return "NULL"
+}
+
+# The net that feeds the buffer a number of stages above a leaf, if every
+# driver on the way is a buffer.
+proc trunk_above {leaf stages} {
+  set driver [clock_driver $leaf]
+  for {set stage 0} {$stage <= $stages} {incr stage} {
+    if {$driver == "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return "NULL"
+    }
+    set net [[$driver findITerm A] getNet]
+    if {$stage == $stages || $net == "NULL"} {
+      return $net
+    }
+    set driver [clock_driver $net]
+  }
+}
+
 set leaves {}
-foreach net [[ord::get_db_block] getNets] {
+foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
     continue
   }
@@ -19,34 +53,56 @@ foreach net [[ord::get_db_block] getNets] {
       incr sinks
     }
   }
-  if {$driver != "NULL" && $sinks > 0} {
-    lappend leaves [list $net {*}[$driver getAvgXY]]
+  if {$driver == "NULL" || $sinks == 0} {
+    continue
+  }
+  set trunk [trunk_above $net $stages_ahead]
+  if {$trunk != "NULL"} {
+    lappend leaves [list $trunk {*}[$driver getAvgXY]]
   }
 }
+
+set srams [dict create]
 foreach iterm $sram_clock_pins {
-  lassign [$iterm getAvgXY] found x y
-  set nearest {}
+  dict lappend srams [[$iterm getInst] getName] $iterm
+}
+set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set core [$block getCoreArea]
+set index 0
+dict for {name pins} $srams {
+  lassign [[lindex $pins 0] getAvgXY] found x y
+  set trunk "NULL"
   set best inf
   foreach leaf $leaves {
     lassign $leaf net ok leaf_x leaf_y
     set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
     if {$distance < $best} {
       set best $distance
-      set nearest $net
+      set trunk $net
     }
   }
-  $iterm connect $nearest
-}
+  if {$trunk == "NULL"} {
+    utl::error FLW 922 "No clock trunk found for SRAM $name"
+  }
 
-# The SRAM pin load slows the edge on a leaf that takes SRAM clock pins (103 ps
-# at TT on R1, against 60), so each such leaf gets the strongest buffer.
-set strong_buffer [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
-foreach iterm $sram_clock_pins {
-  foreach driver [[$iterm getNet] getITerms] {
-    if {[$driver isOutputSignal]} {
-      [$driver getInst] swapMaster $strong_buffer
-    }
+  set buffer [odb::dbInst_create $block $buffer_master sram_clock_buffer_$index]
+  set branch [odb::dbNet_create $block sram_clock_$index]
+  $branch setSigType CLOCK
+  [$buffer findITerm A] connect $trunk
+  [$buffer findITerm Y] connect $branch
+  foreach iterm $pins {
+    $iterm connect $branch
   }
+
+  # Beside the clock pins, on the side away from the macro
+  set box [[[lindex $pins 0] getInst] getBBox]
+  set offset [expr {$x < ([$box xMin] + [$box xMax]) / 2 ? -2000 : 1000}]
+  set buffer_x [expr {max([$core xMin], min([$core xMax] - 2000, $x + $offset))}]
+  set buffer_y [expr {max([$core yMin], min([$core yMax] - 1000, $y))}]
+  $buffer setLocation $buffer_x $buffer_y
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 923 "SRAM $name: [llength $pins] clock pins on [$trunk getName] through [$buffer getName]"
+  incr index
 }
 
 # Port budgets follow the built tree, so the constraints are read again.
