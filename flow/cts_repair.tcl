@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# cts_repair.tcl: SRAM clocks, propagated constraints and repair
+# cts_repair.tcl: SRAM clocks, scan order, constraints and repair
 # -----------------------------------------------------------------------------
 
 global sram_clock_pins
@@ -104,6 +104,11 @@ dict for {name pins} $srams {
   utl::info FLW 923 "SRAM $name: [llength $pins] clock pins on [$trunk getName] through [$buffer getName]"
   incr index
 }
+
+# Scan chains were stitched by location before the tree existed, so most
+# neighbours in a chain sat on different leaves or clock gates and each such
+# scan input needed hold buffers. They are reordered along the tree here.
+source $::env(FLOW_DIR)/scan_restitch.tcl
 
 # Port budgets follow the built tree, so the constraints are read again.
 set ::clock_tree_built 1

@@ -19,7 +19,7 @@ STAGES = [
                   ["Floorplan"],                                                   "2_"),
     ("place",     ["flow/global_place_post.tcl", "flow/scan_stitch.tcl", "flow/place_repair.tcl"],
                   ["Placement"],                                                   "3_"),
-    ("cts",       ["flow/cts_macro_clocks.tcl", "flow/cts_repair.tcl"],
+    ("cts",       ["flow/cts_macro_clocks.tcl", "flow/cts_repair.tcl", "flow/scan_restitch.tcl"],
                   ["Clock tree and repair"],                                       "4_"),
     ("route",     ["flow/final_report_pre.tcl", "flow/global_route_pre.tcl"],
                   ["Routing and finish"],                                          "5_"),
