@@ -102,10 +102,14 @@ docs:
 # -----------------------------------------------------------------------------
 
 # The own checks run even when the sign-off run fails, so that one call
-# reports every miss.
+# reports every miss. SIGNOFF_FLAGS=--record renews the rows of the run's
+# level in runs/signoff.csv (beam_refine here, beam_refine-eco for
+# signoff-eco).
+SIGNOFF_FLAGS ?=
+
 signoff: final
 	status=0; \
-	$(SIGNOFF) run $(SIGNOFF_CFG) -j $(THREADS) || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CFG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) checks check-routed formal || status=1; \
 	exit $$status
 
@@ -113,9 +117,6 @@ signoff: final
 # flow's routed database
 $(ECO_RESULTS)/6_final.gds:
 	$(MAKE) eco
-
-# SIGNOFF_FLAGS=--record renews the ECO's rows in runs/signoff.csv.
-SIGNOFF_FLAGS ?=
 
 signoff-eco: $(ECO_RESULTS)/6_final.gds
 	$(SIGNOFF) run signoff/beam_refine_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/eco
