@@ -8,11 +8,14 @@ global sram_clock_pins
 # The SRAM inputs need 50 ps of hold. Hung on register leaves, the SRAMs were
 # clocked up to 20 ps after the flops, and 3,951 of R5's 9,909 hold buffers
 # served their inputs. Each SRAM therefore gets a buffer of its own, fed from
-# the tree two buffer stages above the nearest free register leaf, so that it
-# is clocked about two stages ahead of the flops around it. Its inputs keep
-# about 495 ps of setup slack at SS (H3).
+# the tree three buffer stages above the nearest free register leaf, so that
+# it is clocked about 80 ps ahead of the flops' mean arrival at SS. At the
+# tree stage, two stages left 2,132 hold buffers and three 1,237; the SRAM
+# inputs kept +495 and +467 ps of setup slack at SS, the SRAM outputs +503 and
+# +541 ps (H4, H6). The longer branches load the tree's upper nets, which
+# widened the flops' skew at SS from 30.4 to 36.1 ps.
 set block [ord::get_db_block]
-set stages_ahead 2
+set stages_ahead 3
 
 proc clock_driver {net} {
   foreach iterm [$net getITerms] {
