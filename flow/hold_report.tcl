@@ -7,7 +7,8 @@
 # the hold buffers), FLOW_HOME and, for the flow mode, CONSTRAINTS_DIR. The
 # flow mode reads the flow constraints with the SRAM hold uncertainty that
 # cts_repair.tcl sets, as the tree's repair sees them. Parasitics are the
-# placement estimate with the tree's clock wire model.
+# placement estimate with the tree's clock wire model, or with HOLD_SPEF the
+# named SPEF of the corner (a sign-off run's, with that run's database).
 
 foreach name {HOLD_DB HOLD_CORNER HOLD_MODE FLOW_HOME} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -48,12 +49,24 @@ switch $mode {
     set_clock_uncertainty -hold 24 [get_pins {*/u_macro/clk */u_macro/wclk */u_macro/rclk}]
   }
 }
-source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+if {[info exists ::env(HOLD_SPEF)] && $::env(HOLD_SPEF) ne ""} {
+  if {![file readable $::env(HOLD_SPEF)]} {
+    error "hold_report: cannot read $::env(HOLD_SPEF)"
+  }
+  # The extractor writes its own hierarchy divider, which the reader must use.
+  sta::set_path_divider [lindex [exec grep -m1 {^\*DIVIDER} $::env(HOLD_SPEF)] 1]
+  read_spef $::env(HOLD_SPEF)
+  sta::set_path_divider /
+  set parasitics "parasitics [file tail $::env(HOLD_SPEF)]"
+} else {
+  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+  set parasitics "placement parasitics"
+}
 set_cmd_units -time ps -power mW
 
-puts "hold_report: [file tail $::env(HOLD_DB)] corner $corner mode $mode, placement parasitics"
+puts "hold_report: [file tail $::env(HOLD_DB)] corner $corner mode $mode, $parasitics"
 report_design_area
 
 # Slack
@@ -108,6 +121,27 @@ foreach pin $sram_clocks {
 if {$mode eq "func"} {
   report_power
 }
+
+# Setup slack of each clock gate's enable path
+set gate_enables {}
+foreach cell [get_cells -hierarchical -filter "ref_name =~ ICG*" *] {
+  foreach pin [get_pins -of_objects $cell] {
+    if {[get_property $pin lib_pin_name] eq "ENA"} {
+      lappend gate_enables $pin
+    }
+  }
+}
+set gate_worst inf
+foreach pin $gate_enables {
+  set paths [find_timing_paths -to $pin -path_delay max]
+  if {[llength $paths] == 0} {
+    error "hold_report: no timed path to clock gate enable [get_full_name $pin]"
+  }
+  set slack [get_property [lindex $paths 0] slack]
+  set gate_worst [expr {min($gate_worst, $slack)}]
+  puts [format "GATE_ENABLE %-44s setup %7.1f" [get_full_name $pin] $slack]
+}
+puts [format "GATE_ENABLES %d worst setup %.1f" [llength $gate_enables] $gate_worst]
 
 if {[info exists ::env(HOLD_PATH_TO)]} {
   report_checks -path_delay min -to [get_pins $::env(HOLD_PATH_TO)] -format full_clock_expanded -digits 1
