@@ -200,8 +200,9 @@ def scan_loads(net):
     return found, outputs
 
 
-def check_chains(block):
-    """Follow each scan_in pin through SI pins to its scan_out pin."""
+def check_chains(block, stage=""):
+    """Follow each scan_in pin through SI pins to its scan_out pin. The tree
+    stage reorders the chains, so the routed block is traced too."""
     lengths = {}
     for chain in range(CHAINS):
         bterm = block.findBTerm(f"scan_in[{chain}]")
@@ -221,13 +222,13 @@ def check_chains(block):
         good = end == f"scan_out[{chain}]" and length > 0
         if good:
             lengths[chain] = length
-        check(f"chain {chain}", good, f"{length} flops to {end}")
+        check(f"{stage}chain {chain}", good, f"{length} flops to {end}")
     core = [lengths[chain] for chain in range(1, CHAINS) if chain in lengths]
     if len(core) == CHAINS - 1:
-        check("chain balance", max(core) - min(core) <= 1, f"clk chains of {min(core)} to {max(core)} flops")
-    check("chain count", len(lengths) == CHAINS, f"{len(lengths)} chains stitched")
+        check(f"{stage}chain balance", max(core) - min(core) <= 1, f"clk chains of {min(core)} to {max(core)} flops")
+    check(f"{stage}chain count", len(lengths) == CHAINS, f"{len(lengths)} chains stitched")
     plain = [inst.getName() for inst in block.getInsts() if re.match(r"DFF", inst.getMaster().getName())]
-    check("scan flops", not plain, f"{len(plain)} flops without scan")
+    check(f"{stage}scan flops", not plain, f"{len(plain)} flops without scan")
 
 
 def check_settings(path):
@@ -246,7 +247,7 @@ def main():
     parser.add_argument("--placed", required=True)
     parser.add_argument("--summary", required=True)
     parser.add_argument("--config", required=True)
-    parser.add_argument("--routed", help="routed database, for the M7 reservation after routing")
+    parser.add_argument("--routed", help="routed database, for the M7 reservation and the scan chains after routing")
     args = parser.parse_args()
 
     try:
@@ -276,6 +277,7 @@ def main():
         routed_db, routed = read(args.routed)
         check_m7(routed, routed_db.getTech())
         check_m7_wires(routed)
+        check_chains(routed, "routed ")
 
     for line in passes:
         print(f"pass  {line}")

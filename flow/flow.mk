@@ -205,7 +205,8 @@ flow-clean:
 	rm -rf $(FLOW_WORK)
 
 # The same targets on the routed block (the ECO's when there is one), with
-# the M7 stripes free of wires
+# the M7 stripes free of wires and the scan chains traced as reordered by the
+# tree stage
 check-routed:
 	$(OPENROAD) -python -exit flow/check_floorplan.py --floorplan $(FLOW_RESULTS)/2_floorplan.odb \
 	  --placed $(FLOW_RESULTS)/3_place.odb --summary $(FLOW_WORK)/floorplan/floorplan.json --config $(FLOW_CONFIG) \
