@@ -371,6 +371,24 @@ that the stage does not give. Each run has a record in this folder.
      - \-
      - 19,175
      - ``h1_hold.rst``
+   * - H4A
+     - clock tree on R5's placement, flow of 1c4b75c (equals H4)
+     - +1.0
+     - 0
+     - +14.9
+     - \-
+     - \-
+     - 19,162
+     - ``h1_hold.rst``
+   * - H6
+     - clock tree, SRAM branches three stages above the leaf
+     - +0.8
+     - 0
+     - +15.0
+     - \-
+     - \-
+     - 19,097
+     - ``h1_hold.rst``
    * - W1
      - worst paths by unit, R5 clock tree
      - +1.0
@@ -556,7 +574,7 @@ Area is cells and macros. P1 holds ideal clocks and placement parasitics, and
 its hold figure is before hold repair. I1 and P6 to P8 hold ideal clocks and
 placement parasitics after the setup repair of placement. C1, C2 and C3 hold
 propagated clocks and placement parasitics, G2 global-route parasitics. H1
-to H4 and W1 hold propagated clocks and placement parasitics after the
+to H4, H4A, H6 and W1 hold propagated clocks and placement parasitics after the
 tree's repair, read with the project's constraints, and H5 the flow's report
 at global route. E2 holds the ECO's dry run on R5's clock tree database, at
 placement parasitics and the slow corner alone. E3 holds the ECO session's
@@ -570,5 +588,5 @@ X10, X11 and W2. Their hold column is the worst at FF in ``func`` and, for X1, t
 in ``shift``. P4 repeated P3 exactly and has no row, as did I2 with I1. P1,
 C1, C2 and G1 are of the RTL before the lane's area rework. P2 to R1, X1 and
 E1 are of the RTL before the freeze, and P5, R2, X3 and R3 are of the frozen
-RTL. R4, X4 to X7, I1, R5, X8, X9, P6 to P8, H1 to H5, W1, W2, V1 to V5, E2 to E7, X10,
+RTL. R4, X4 to X7, I1, R5, X8, X9, P6 to P8, H1 to H6, W1, W2, V1 to V5, E2 to E7, X10,
 X11, I3 and I4 are of the RTL with the normalizer cut again after the freeze.

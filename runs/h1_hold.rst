@@ -204,9 +204,10 @@ input at +5.8 ps, belongs to this group.
 3 Fix
 =====
 
-The three changes are kept as the patch ``h4_hold_fix.patch`` in this
-folder, written by ``git diff`` against commit a649182, and are not part of
-the flow until a clean rebuild with them signs off:
+The three changes below were first kept as a patch against commit a649182.
+They entered the flow as commits e71b1c7 (change 3), 3cff3fe (change 2) and
+06ecd55 (change 1) for release 1.1, and section 7 gives the tap that the SRAM
+branches took after that:
 
 1. ``flow/scan_restitch.tcl``, sourced by ``cts_repair.tcl`` before the
    repair, reorders each chain along the built tree. A chain keeps its
@@ -411,3 +412,92 @@ changes their insertion delay in the integration notes (L1), and the
 specification's estimate of the SRAM hold buffers. The change is adopted
 only after a clean rebuild with it signs off with setup at SS of at least
 +7.3 ps, R4's figure, and hold at FF met in both modes.
+
+7 Adoption and the SRAM tap (H4A, H6)
+=====================================
+
+H4A ran the tree stage of commit 1c4b75c, the first with the three changes
+as commits, on three threads from a copy of R5's ``3_place.odb``. The scan
+listing of the placement stage is now read and never written by the tree
+stage, whose order goes to ``4_scan_chains.txt``, so that the stage can run
+again on the same placement. H4A's ``4_cts.odb`` has the same SHA-1 as
+H4's (``3dc5e9a2``), so the committed flow repeats H4 exactly.
+
+H6 is H4A with the SRAM clock buffers fed three buffer stages above the
+nearest register leaf instead of two, which section 6 left untried. It ran
+the same way in 8 min 23 s. The tree stage reported::
+
+    [INFO FLW-0923] SRAM g_lane\[1\].u_bank/u_macro: 2 clock pins on clknet_2_3_0_clk_regs through sram_clock_buffer_3
+    [INFO RSZ-0046] Found 636 endpoints with hold violations.
+            0 |       0 |       0 |            0 |    +0.0% | -49.516 | -4702.084 | u_snapshot_rx/port_data[89]$_DFF_P_/D
+    [INFO RSZ-0032] Inserted 1237 hold buffers.
+
+The figures below come from ``flow/hold_report.tcl`` on both tree databases
+with placement parasitics (H4A at SS only, since its database equals H4's).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18
+
+   * - Figure
+     - H4, H4A (two stages)
+     - H6 (three stages)
+   * - Hold buffers
+     - 2,132
+     - 1,237
+   * - of which serving SRAM inputs, alone or shared
+     - 994
+     - 83
+   * - of which serving scan inputs only
+     - 284
+     - 296
+   * - of which functional flop inputs, alone or through logic
+     - \-
+     - 460
+   * - of which behind input ports
+     - 396
+     - 396
+   * - Design area (cells and macros)
+     - 19,162 um2
+     - 19,097 um2
+   * - Setup slack at SS, ``func``
+     - +1.0 ps
+     - +0.8 ps
+   * - Setup slack at SS into / from the SRAMs
+     - +494.8 / +503.2 ps
+     - +466.6 / +541.0 ps
+   * - Hold slack at FF into / from the SRAMs
+     - \-
+     - +30.9 / +119.2 ps
+   * - SRAM clock against the flop mean at SS
+     - -49.4 ps (mean)
+     - -83.1 ps (mean)
+   * - Skew of ``clk`` over flops at SS
+     - 30.4 ps
+     - 36.1 ps
+   * - Skew of ``clk`` over flops at FF
+     - 20.3 ps
+     - 26.2 ps
+   * - Worst setup slack of the 16 clock-gate enables at SS
+     - +589.0 ps
+     - +581.7 ps
+
+The third stage takes the SRAM clocks about 34 ps earlier, and the SRAM
+inputs' buffers fall from 994 to 83 while their setup slack keeps +467 ps.
+The cost is on the tree: the branches to the SRAM buffers run 30 to 100 um
+from nets two levels below the root, and their load widened the flops'
+skew by about 6 ps at both corners. Worst setup moved by 0.2 ps. The third
+stage was adopted in commit af55197, and release 1.1 routes and signs it
+off (R6). The two-stage tap was routed only globally (H5), and the
+three-stage tap in detail only in R6, so the two were not compared after
+detailed routing.
+
+The functional flop inputs were not broken down this way at H4. At H6 the
+input ports (396) and the functional flop inputs (460) are the largest
+classes. The input ports' buffers follow from their budget: every input is
+timed with a minimum input delay of 0 ps from the mean clock arrival of the
+registers, and the capture flop next to the pin is clocked up to about half
+the flop skew after that mean. Hold then needs that lateness, 8 ps of
+uncertainty, the flop's library hold and the flow's 15 ps margin from the
+port buffer and wire, which at FF give about 10 to 15 ps.
+
