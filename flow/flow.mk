@@ -133,9 +133,14 @@ views_verdict = if $(2) > $(VIEWS)/logs/$(1).log 2>&1; then echo PASS > $(VIEWS)
 	  grep -E '^[a-z_]+: (PASS|FAIL)' $(VIEWS)/logs/$(1).log | tail -1 >> $(VIEWS)/logs/$(1).result; \
 	  tr '\n' ' ' < $(VIEWS)/logs/$(1).result > $(VIEWS)/logs/$(1).verdict; mv $(VIEWS)/logs/$(1).verdict $(VIEWS)/logs/$(1).result
 
+# A top that integrated release 1.0 takes later views unchanged, so the
+# abstract's pins must equal that release's, listed from its LEF.
+VIEWS_RELEASED_PINS = checks/release_1.0_pins.txt
+
 views-check-lef:
 	@rm -f $(VIEWS)/logs/lef.result
-	@$(call views_verdict,lef,$(OPENROAD) -python -exit checks/views_lef.py --lef $(VIEWS)/beam_refine.lef --db $(VIEWS_FROM))
+	@$(call views_verdict,lef,$(OPENROAD) -python -exit checks/views_lef.py --lef $(VIEWS)/beam_refine.lef --db $(VIEWS_FROM) \
+	  --pins $(VIEWS_RELEASED_PINS))
 
 views-check-netlist:
 	@rm -f $(VIEWS)/logs/netlist.result
