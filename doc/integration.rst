@@ -955,7 +955,10 @@ Scan chains
 
 The flow gives the block full scan on eight chains without compression.
 Every flop becomes a scan flop after the floorplan, and the chains are
-stitched by location after global placement. Chain 0 holds the ``cfg_clk``
+stitched by location after global placement. Once the clock tree is built,
+each chain is reordered along it, so that most neighbours in a chain share a
+leaf. The reordering keeps each chain's flops, its last flop and its port
+buffers, so the lengths and ends below do not change. Chain 0 holds the ``cfg_clk``
 flops and chains 1 to 7 the ``clk`` flops, each chain a vertical slice of the
 core. No chain ends on the first stage of a synchronizer. Each scan input and
 output has a ``BUFx2_ASAP7_75t_L`` next to its pin.
@@ -1038,8 +1041,9 @@ mode. The chains of R4 are listed below.
 The chains hold 15,687 flops in all, and a full load takes 2,223 shift
 cycles. The ASAP7 scan flop has only an inverted output, so a chain of an odd
 number of flops gives its data inverted at ``scan_out``. The flow writes the
-order of each chain, from ``scan_in`` to ``scan_out``, to ``scan_chains.txt``
-beside the routed database. The own check scan_shift simulated R4's netlist
+order of each chain, from ``scan_in`` to ``scan_out``, to
+``4_scan_chains.txt`` beside the routed database (``scan_chains.txt`` holds
+the order after placement). The own check scan_shift simulated R4's netlist
 with the kit's cell models and shifted a random pattern of the chain's length
 plus 64 bits through every chain, with no bit wrong.
 

@@ -793,9 +793,12 @@ Scan and clock gating
 
 The block has full scan on eight chains with inputs ``scan_in[7:0]`` and
 outputs ``scan_out[7:0]``. Chain 0 holds the ``cfg_clk`` flops and chains 1
-to 7 the ``clk`` flops. Chains 1 to 7 differ in length by at most one flop,
-and all chains are stitched by location. No chain ends on the first stage of
-a synchronizer. The chains are inserted by the flow, so the RTL leaves
+to 7 the ``clk`` flops. Chains 1 to 7 differ in length by at most one flop.
+The chains are stitched by location after global placement and reordered
+along the clock tree once it is built, so that neighbours in a chain share a
+leaf of the tree wherever the chain's flops allow. The reordering keeps each
+chain's flops, its last flop and its port buffers. No chain ends on the first
+stage of a synchronizer. The chains are inserted by the flow, so the RTL leaves
 ``scan_in`` unused and drives ``scan_out`` to 0.
 
 Clock gates are ASAP7 ``ICGx1_ASAP7_75t_L`` cells behind the ``clock_gate``
@@ -806,11 +809,14 @@ Clock tree
 
 Each clock has one tree of ``BUFx12_ASAP7_75t_L`` buffers, sized for M5
 wires of about 19 ohm/um rather than the platform's estimate of 51 ohm/um.
-The SRAM clock pins are taken off the tree before it is built and joined to
-the nearest register leaf afterwards, so that every SRAM is clocked with the
-registers around it and not on an earlier tree of its own. Because the pin
-load of the SRAMs slows the edge on such a leaf, every leaf that carries SRAM
-clock pins is driven by a ``BUFx24_ASAP7_75t_L``, set after the tree.
+The SRAM clock pins are taken off the tree before it is built, so that the
+tree builder does not put the SRAMs on an early tree of their own. Once the
+tree is built, each SRAM gets a ``BUFx12_ASAP7_75t_L`` of its own beside its
+clock pins, fed from the tree three buffer stages above the nearest register
+leaf. Every SRAM input needs 50 ps of hold, and the SRAMs are therefore
+clocked ahead of the registers that drive them. Their inputs keep more than
+400 ps of setup slack at SS, so the earlier clock takes hold from the setup
+room instead of from delay buffers.
 The 16 clock gates of the snapshot receiver sit on a short tree ahead of
 their registers. The constraints are read again once the tree is built, so
 that the port budgets count from the tree's mean arrival.
@@ -1110,9 +1116,11 @@ The paths below set the structure of the pipeline.
        search one copy of the current element's phase (section 6.5)
    * - SRAM inputs
      - Each macro input has a 50 ps hold requirement in the typical view.
-       The roughly 600 inputs driven from registers next to the pins need two
-       or three delay buffers each, about 1,500 cells, placed on the macros'
-       pin sides.
+       The plan gave the roughly 600 inputs driven from registers next to
+       the pins two or three delay buffers each, about 1,500 cells. The
+       SRAMs are instead clocked ahead of those registers (section 4.7), and
+       the hold repair at the tree stage buffered their inputs with 83 cells
+       (run H6).
 
 Fanout rule
 -----------
