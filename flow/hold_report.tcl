@@ -343,15 +343,23 @@ proc is_register {inst} {
   return [expr {[string match SDFH* $master] || [string match DFF* $master]}]
 }
 
-# A port behind its input buffer counts as the port.
+# A port behind its input buffer counts as the port, also where hold
+# buffers stand between the port and that buffer.
 proc behind_port {inst} {
   set master [[$inst getMaster] getName]
   if {![regexp {^BUF} $master]} {
     return ""
   }
   set net [[$inst findITerm A] getNet]
-  if {$net != "NULL" && [llength [$net getBTerms]] > 0} {
-    return [[lindex [$net getBTerms] 0] getName]
+  while {$net != "NULL"} {
+    if {[llength [$net getBTerms]] > 0} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver [net_driver $net]
+    if {$driver == "NULL" || ![is_hold [$driver getInst]]} {
+      return ""
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
   }
   return ""
 }
