@@ -389,6 +389,15 @@ that the stage does not give. Each run has a record in this folder.
      - \-
      - 19,097
      - ``h1_hold.rst``
+   * - H7
+     - H6's input-port hold buffers removed and repaired again
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``h1_hold.rst``
    * - W1
      - worst paths by unit, R5 clock tree
      - +1.0
@@ -588,5 +597,5 @@ X10, X11 and W2. Their hold column is the worst at FF in ``func`` and, for X1, t
 in ``shift``. P4 repeated P3 exactly and has no row, as did I2 with I1. P1,
 C1, C2 and G1 are of the RTL before the lane's area rework. P2 to R1, X1 and
 E1 are of the RTL before the freeze, and P5, R2, X3 and R3 are of the frozen
-RTL. R4, X4 to X7, I1, R5, X8, X9, P6 to P8, H1 to H6, W1, W2, V1 to V5, E2 to E7, X10,
+RTL. R4, X4 to X7, I1, R5, X8, X9, P6 to P8, H1 to H7, W1, W2, V1 to V5, E2 to E7, X10,
 X11, I3 and I4 are of the RTL with the normalizer cut again after the freeze.

@@ -434,6 +434,8 @@ the same way in 8 min 23 s. The tree stage reported::
 
 The figures below come from ``flow/hold_report.tcl`` on both tree databases
 with placement parasitics (H4A at SS only, since its database equals H4's).
+The classes of H6 are counted with the report of commit 2e8217d, which fixes
+how input-port buffers were told apart (section 8).
 
 .. list-table::
    :header-rows: 1
@@ -450,13 +452,13 @@ with placement parasitics (H4A at SS only, since its database equals H4's).
      - 83
    * - of which serving scan inputs only
      - 284
-     - 296
+     - 289
+   * - of which behind input ports
+     - 396 (counted as in section 2)
+     - 741
    * - of which functional flop inputs, alone or through logic
      - \-
-     - 460
-   * - of which behind input ports
-     - 396
-     - 396
+     - 122
    * - Design area (cells and macros)
      - 19,162 um2
      - 19,097 um2
@@ -492,12 +494,63 @@ off (R6). The two-stage tap was routed only globally (H5), and the
 three-stage tap in detail only in R6, so the two were not compared after
 detailed routing.
 
-The functional flop inputs were not broken down this way at H4. At H6 the
-input ports (396) and the functional flop inputs (460) are the largest
-classes. The input ports' buffers follow from their budget: every input is
-timed with a minimum input delay of 0 ps from the mean clock arrival of the
-registers, and the capture flop next to the pin is clocked up to about half
-the flop skew after that mean. Hold then needs that lateness, 8 ps of
-uncertainty, the flop's library hold and the flow's 15 ps margin from the
-port buffer and wire, which at FF give about 10 to 15 ps.
+8 Input ports (H7)
+==================
 
+Section 2 counted a hold buffer as behind an input port only if the port
+drove its chain directly or through the port's own input buffer. Where the
+repair had put hold buffers on both sides of that input buffer, the ones
+after it were counted as serving functional flop inputs. The report of
+commit 2e8217d follows such chains back to the port. Counted so, R5's
+routed database holds 756 buffers behind input ports and 83 on functional
+flop inputs alone, where section 2 gave 406 and 409, and H6 holds 741 and
+122.
+
+The input ports' buffers follow from their budget. Every input is timed
+with a minimum input delay of 0 ps from a register that the constraints take
+at the clock's mean arrival, and the capture flop next to the pin lies on
+another branch of the tree. In the flow's own view of H6 at FF, with
+placement parasitics, the path from ``s_axis_tdata[0]`` launches at that
+register's early arrival and is captured at the late arrival of
+``u_snapshot_rx/port_data[0]``::
+
+      0.6  191.6 ^ g_lane[1].u_lane/digits_real[27]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+      0.0  191.6 v input external delay
+      9.6  202.0 v hold10201/Y (BUFx2_ASAP7_75t_L)
+      ...
+      9.6  259.4 v hold10204/Y (BUFx2_ASAP7_75t_L)
+      0.5  223.0 ^ u_snapshot_rx/port_data[0]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+      8.0  231.0   clock uncertainty
+      4.9  236.0   library hold time
+            23.5   slack (MET)
+
+The two arrivals are 31.4 ps apart, most of it the 5% early and late
+derates on about 200 ps of tree, which the pessimism removal does not take
+back on a path from a port. With 8 ps of uncertainty and 4.9 ps of library
+hold, the path needs 44.3 ps, and 59.3 ps with the flow's repair margin of
+15 ps. The port's own input buffer gives 9.6 ps, and each hold buffer about
+as much, so the repair needs five or six buffers on each such port.
+
+H7 checked that the count is the repair's need and not an overshoot. In an
+OpenROAD session on H6's tree database, with the flow's settings (ORFS
+``run`` target, the flow's excluded cells, the tree's clock wire model), it
+removed the 734 hold buffers that lie between an input port and its first
+register or logic gate, and ran the hold repair again with the flow's margin
+(``repair_timing -hold -setup_margin 0 -hold_margin 15 -repair_tns 100``).
+The script is ``h7_port_hold.tcl`` in this folder::
+
+    [INFO RSZ-0026] Removed 734 buffers.
+    [INFO RSZ-0046] Found 153 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 734 hold buffers.
+
+Without the buffers the path above had -32.4 ps at FF and -42.2 ps at SS.
+The repair put back the same count. Of the 734 removed, 576 stood on the
+96 ``s_axis_tdata`` inputs, 98 on ``reg_wdata``, 36 on ``reg_addr``, 11 on
+``scan_in`` and 13 on the other inputs. Traced the same way after the
+repair, 725 stand on the port paths (574 on ``s_axis_tdata``, 98 on
+``reg_wdata``, 36 on ``reg_addr``), and 9 went to paths that the trace does
+not reach. The buffers therefore follow from the minimum input delay of
+0 ps, the derates and the flow's margin, none of which this release changes,
+and none was removed. A first H7 session without the flow's excluded cells
+repaired the same paths with 250 cells, mostly ``HB4xp67`` delay cells, which
+the flow does not use.
