@@ -578,6 +578,15 @@ that the stage does not give. Each run has a record in this folder.
      - \-
      - \-
      - ``ci_timing.rst``
+   * - I5
+     - continuous integration at 7048313, beside R6, 23 min 10 s
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``ci_timing.rst``
 
 Area is cells and macros. P1 holds ideal clocks and placement parasitics, and
 its hold figure is before hold repair. I1 and P6 to P8 hold ideal clocks and
@@ -598,4 +607,4 @@ in ``shift``. P4 repeated P3 exactly and has no row, as did I2 with I1. P1,
 C1, C2 and G1 are of the RTL before the lane's area rework. P2 to R1, X1 and
 E1 are of the RTL before the freeze, and P5, R2, X3 and R3 are of the frozen
 RTL. R4, X4 to X7, I1, R5, X8, X9, P6 to P8, H1 to H7, W1, W2, V1 to V5, E2 to E7, X10,
-X11, I3 and I4 are of the RTL with the normalizer cut again after the freeze.
+X11 and I3 to I5 are of the RTL with the normalizer cut again after the freeze.

@@ -150,3 +150,21 @@ min 24 s and global placement 10 min 39 s. I3's and I4's
 I2. The test stays 3 min over the 20 minutes aimed at; the rest of it is
 synthesis and global placement at the flow's own settings, which were not
 changed.
+
+I5: the test with the tree-stage hold fix
+=========================================
+
+I5 is the test command at commit 7048313, which changed the flow
+constraints that synthesis and placement read and the floorplan check,
+run by ``.ci/run`` on a fresh clone with an empty home folder. The clean
+rebuild R6 ran beside it on eight threads, so the machine had 23 threads
+of work on 15 cores for most of the test. It passed in 23 min 10 s::
+
+    ci: rtl branch passed after 633 s
+    ci: layout branch passed after 1390 s
+
+The early run passed its five checks and the floorplan check 49 of 49
+items. Synthesis took 7 min 23 s and global placement 9 min 28 s, and the
+globally placed database equals R5's byte for byte (SHA-1 3dca533a8b1e).
+The test keeps every check that it ran before. It was not timed again on
+an idle machine.
