@@ -26,10 +26,11 @@ start  = "$base/6_final.odb"
 keep   = ["logic", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
 layers = ["M8", "V8", "M9"]
 reason = "timing repair on the routed block"
-# The ECO sizes u_quantizer/_11682_ up from AO21x1 to AO21x2, and the
-# legalization moves it one site (54 nm) west to fit; every other start
-# cell keeps its place (the stage locks them). A new ECO that moves another
-# sized cell names it here from its eco_changes.txt.
+# On release 1.0's database (R5, run E7) the ECO sized u_quantizer/_11682_
+# up from AO21x1 to AO21x2, and the legalization moved it one site (54 nm)
+# west to fit; every other start cell kept its place (the stage locks them).
+# The entry belongs to that database. An ECO on another database names the
+# sized cells that it moved here, from its eco_changes.txt.
 except = ["u_quantizer._11682_"]
 
 # -----------------------------------------------------------------------------
