@@ -47,11 +47,29 @@ below.
        (section 1), before the models took the input transitions
    * - V5
      - ``make views`` on the sign-off run's copy of R5 with the parasitics
-       of that run, the release's views (section 1)
+       of that run, the views of release 1.0 (section 1)
+   * - R6
+     - Routed database of release 1.1, a clean rebuild of commit 7048313
+       with the scan chains reordered along the clock tree and the SRAMs
+       clocked from buffers of their own, and its sign-off run, which
+       ended in ``SIGNOFF PASS``
+   * - X12
+     - Release run (``signoff run --release``) on R6
+   * - V6
+     - ``make views`` on the sign-off run's copy of R6 with the parasitics
+       of that run, the views of release 1.1 (section 1)
+   * - L2
+     - Clock insertion delay measured on R6 with the parasitics of its
+       sign-off run (section 5)
 
 R5 reproduced R4 exactly: its layout picture is the same file, and every
 figure of its sign-off run equals X7's. The figures that cite R4, X7 and L1
-therefore hold for release 1.0.
+therefore hold for release 1.0. Release 1.1 (R6) keeps the RTL, the
+constraints, the outline, the pins and the placement of release 1.0, and
+changes the clock tree's SRAM branches, the scan order and the hold buffers.
+Its figures (R6, X12, V6 and L2) replace release 1.0's where the two
+differ. Figures of the outline, pins, RTL and bench that cite R4 or X7 hold
+for both releases.
 
 Views
 =====
@@ -149,7 +167,7 @@ typical-only SRAM views are estimates.
 The models' setup and hold values are single numbers, taken at the input
 transitions of the model's session. They hold for a top that drives the
 block's inputs with those transitions, which are listed below for the clock
-pins as late analysis gives them (V5, in ps). A faster or slower clock edge changes the delay of the
+pins as late analysis gives them (V6, in ps). A faster or slower clock edge changes the delay of the
 tree's first buffer, and with it every setup and hold value of that clock,
 by a few ps. Without these transitions the SS model was written at a 0 ps
 clock edge, and its setup and hold values were about 10 ps off (V3).
@@ -164,15 +182,15 @@ clock edge, and its setup and hold values were about 10 ps off (V3).
      - ``cfg_clk`` rise
      - ``cfg_clk`` fall
    * - SS
-     - 68.9
-     - 53.0
-     - 43.8
-     - 34.5
+     - 69.2
+     - 53.2
+     - 42.4
+     - 33.4
    * - FF
-     - 34.3
-     - 30.4
-     - 21.7
-     - 19.5
+     - 34.4
+     - 30.5
+     - 21.1
+     - 18.9
 
 A top that times the block by its models must propagate its clock. With an
 ideal clock OpenSTA takes the model's clock tree paths out of every arc, and
@@ -260,7 +278,7 @@ by ``set_max_delay -ignore_clock_latency``, which a setup arc of a model
 cannot carry, and the top gives them no timing relation to a clock
 (section 6).
 
-Run V5 checked the models of the routed R5 with the parasitics of its
+Run V6 checked the models of the routed R6 with the parasitics of its
 sign-off run. Its largest differences, model less flat, are listed below in
 ps, each with the tolerance of its port. The residual is the largest
 difference beyond the reference and derate terms, which is the model's own
@@ -277,16 +295,16 @@ error.
      - Output hold
      - Residual
    * - SS
-     - +47.4 (50.9)
-     - +39.8 (49.9)
-     - -24.5 (26.0)
-     - +5.3 (14.3)
+     - +48.8 (52.4)
+     - +41.4 (51.4)
+     - -25.5 (27.0)
+     - +4.7 (14.0)
      - 3.5
    * - FF
-     - +27.5 (31.0)
-     - +21.9 (30.6)
-     - -14.7 (16.9)
-     - +2.9 (10.2)
+     - +28.3 (31.8)
+     - +22.7 (31.3)
+     - -15.1 (17.3)
+     - +2.4 (10.0)
      - 2.8
 
 Runs V2 and V3 on the routed R5, before the model took the input
@@ -298,7 +316,7 @@ capacitance-range term, which the tolerance did not yet hold. A model written at
 
 Because the model is better than flat timing at the block's inputs, a top
 timed by the models must keep *R* + *d* (*L* + *D*) of margin at the block's
-inputs, up to 45.9 ps at SS in V5, or be timed flat.
+inputs, up to 47.4 ps at SS in V6 (45.9 ps in V5), or be timed flat.
 
 Outline and pins
 ================
@@ -641,8 +659,8 @@ Clock insertion delay
 
 The insertion delay of each clock, from its pin to the clock pins of the
 registers and of the SRAMs, is given below for balancing at the top level.
-Run L1 measured it with OpenSTA on the R4 database as the sign-off run X7
-exported it, with X7's extracted parasitics and the functional constraints,
+Run L2 measured it with OpenSTA on the R6 database as R6's sign-off run
+exported it, with that run's extracted parasitics and the functional constraints,
 and with the clock tree marked built so that the constraints count from the
 mean arrival as in sign-off. Each corner was loaded in an OpenROAD session of
 its own, because with several corners loaded the fast corner reports the slow
@@ -671,82 +689,85 @@ codebooks and the read and write clocks of the four banks.
      - registers
      - 15,557
      - SS
-     - 271.5
-     - 315.9
-     - 294.8
-     - L1
+     - 277.0
+     - 322.5
+     - 302.4
+     - L2
    * - ``clk``
      - registers
      - 15,557
      - TT
-     - 200.6
-     - 234.8
-     - 218.9
-     - L1
+     - 205.2
+     - 239.0
+     - 224.5
+     - L2
    * - ``clk``
      - registers
      - 15,557
      - FF
-     - 160.3
-     - 189.4
-     - 175.8
-     - L1
+     - 164.5
+     - 194.6
+     - 180.4
+     - L2
    * - ``clk``
      - SRAMs
      - 10
      - SS
-     - 294.4
-     - 324.8
-     - 310.9
-     - L1
+     - 203.6
+     - 234.5
+     - 222.6
+     - L2
    * - ``clk``
      - SRAMs
      - 10
      - TT
-     - 219.2
-     - 244.4
-     - 233.0
-     - L1
+     - 148.1
+     - 173.9
+     - 164.5
+     - L2
    * - ``clk``
      - SRAMs
      - 10
      - FF
-     - 176.4
-     - 198.9
-     - 188.9
-     - L1
+     - 116.9
+     - 140.0
+     - 131.6
+     - L2
    * - ``cfg_clk``
      - registers
      - 130
      - SS
-     - 91.4
-     - 107.7
-     - 100.8
-     - L1
+     - 90.5
+     - 106.6
+     - 99.6
+     - L2
    * - ``cfg_clk``
      - registers
      - 130
      - TT
-     - 66.1
-     - 80.3
-     - 74.3
-     - L1
+     - 65.3
+     - 79.4
+     - 73.4
+     - L2
    * - ``cfg_clk``
      - registers
      - 130
      - FF
-     - 51.8
-     - 65.1
-     - 59.7
-     - L1
+     - 51.3
+     - 64.4
+     - 59.0
+     - L2
 
-The SRAM pins load the tree through the typical-only SRAM views, so the
+The SRAMs are clocked about 80 ps ahead of the registers at SS, because
+each has a clock buffer of its own fed three buffer stages above the
+register leaves. In release 1.0 (L1) they were clocked 16 ps after them. The
+SRAM pins load the tree through the typical-only SRAM views, so the
 figures to the SRAM pins are estimates. The mean over the registers of each
-clock agrees within 0.5 ps with the mean arrival that X7 reports with the
-derates in place. ``make clock-latency`` measures the figures again from the
-layout and parasitics of the last sign-off run, with
-``flow/clock_latency.tcl``, one corner per session. The run is recorded in
-*L1: clock insertion delay of R4*.
+clock agrees within 0.5 ps with the mean arrival that R6's sign-off run
+reports with the derates in place. ``make clock-latency`` measures the
+figures again from the layout and parasitics of the last sign-off run, with
+``flow/clock_latency.tcl``, one corner per session. L1 is recorded in
+*L1: clock insertion delay of R4*, and L2 in the record of R6.
 
 Port budgets
 ============
@@ -871,34 +892,34 @@ the spread of the port registers about it are listed below.
      - Run
    * - ``clk``
      - SS
-     - 295.1 ps
-     - 12.6 ps (243 registers)
-     - X7
+     - 302.7 ps
+     - 17.2 ps (243 registers)
+     - R6
    * - ``clk``
      - TT
-     - 219.1 ps
-     - 9.9 ps
-     - X7
+     - 224.7 ps
+     - 13.1 ps
+     - R6
    * - ``clk``
      - FF
-     - 175.9 ps
-     - 8.5 ps
-     - X7
+     - 180.6 ps
+     - 10.9 ps
+     - R6
    * - ``cfg_clk``
      - SS
-     - 100.9 ps
-     - 5.3 ps (79 registers)
-     - X7
+     - 99.8 ps
+     - 5.1 ps (80 registers)
+     - R6
    * - ``cfg_clk``
      - TT
-     - 74.4 ps
-     - 5.4 ps
-     - X7
+     - 73.5 ps
+     - 5.1 ps
+     - R6
    * - ``cfg_clk``
      - FF
-     - 59.8 ps
-     - 5.5 ps
-     - X7
+     - 59.1 ps
+     - 5.2 ps
+     - R6
 
 Resets
 ======
@@ -968,7 +989,8 @@ both clock pins. The top must therefore be able to bring one test clock to
 ``clk`` and ``cfg_clk``. ``scan_en`` also opens every clock gate, whose test
 enable it drives. In ``shift`` every port is timed with 2.0 ns outside the
 block (section 6), and X7 signed that mode off. Capture is not a signed-off
-mode. The chains of R4 are listed below.
+mode. The chains of R6 are listed below. Their lengths and ends are those
+of R4, since the reordering keeps them.
 
 .. list-table::
    :header-rows: 1
@@ -987,70 +1009,70 @@ mode. The chains of R4 are listed below.
      - as shifted in
      - 220.140
      - 224.748
-     - R4
+     - R6
    * - 1
      - ``clk``
      - 2,222
      - as shifted in
      - 5.964
      - 26.220
-     - R4
+     - R6
    * - 2
      - ``clk``
      - 2,222
      - as shifted in
      - 34.860
      - 55.116
-     - R4
+     - R6
    * - 3
      - ``clk``
      - 2,223
      - inverted
      - 63.804
      - 84.060
-     - R4
+     - R6
    * - 4
      - ``clk``
      - 2,222
      - as shifted in
      - 92.700
      - 112.956
-     - R4
+     - R6
    * - 5
      - ``clk``
      - 2,223
      - inverted
      - 121.644
      - 141.900
-     - R4
+     - R6
    * - 6
      - ``clk``
      - 2,222
      - as shifted in
      - 150.540
      - 170.796
-     - R4
+     - R6
    * - 7
      - ``clk``
      - 2,223
      - inverted
      - 179.484
      - 199.740
-     - R4
+     - R6
 
 The chains hold 15,687 flops in all, and a full load takes 2,223 shift
 cycles. The ASAP7 scan flop has only an inverted output, so a chain of an odd
 number of flops gives its data inverted at ``scan_out``. The flow writes the
 order of each chain, from ``scan_in`` to ``scan_out``, to
 ``4_scan_chains.txt`` beside the routed database (``scan_chains.txt`` holds
-the order after placement). The own check scan_shift simulated R4's netlist
+the order after placement). The own check scan_shift simulated R6's netlist
 with the kit's cell models and shifted a random pattern of the chain's length
 plus 64 bits through every chain, with no bit wrong.
 
 Known limits
 ============
 
-The limits of what was checked, as of X7, are listed below.
+The limits of what was checked, as of R6's sign-off run, are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -1082,14 +1104,14 @@ The limits of what was checked, as of X7, are listed below.
      - X7
    * - Open items
      - The sign-off list of open items (``signoff/pending``) is empty.
-     - X7
+     - R6
    * - DRC
      - The deck ran on 77 of the die's 384 windows, which the sign-off tool
        draws by its own sampling. The other windows were not checked by the
-       deck. The 35,814 markers of 13 rules that stock blocks also break
-       are not judged. The SRAMs are checked as black boxes with their LEF
-       pins.
-     - X7
+       deck. The 35,612 markers of 13 rules that stock blocks also break
+       are not judged (35,814 in X7). The SRAMs are checked as black boxes
+       with their LEF pins.
+     - R6
    * - LVS
      - ASAP7 has no LVS deck. The metal and vias of the GDS were traced to
        the cells' pins, and no device was extracted.
@@ -1099,4 +1121,4 @@ The limits of what was checked, as of X7, are listed below.
        derate. Against flat timing they are better at the inputs by the
        reference and derate terms (section 1.3). Their setup and hold
        values hold at the input transitions of section 1.1 only.
-     - V5
+     - V6

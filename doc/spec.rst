@@ -821,8 +821,9 @@ The 16 clock gates of the snapshot receiver sit on a short tree ahead of
 their registers. The constraints are read again once the tree is built, so
 that the port budgets count from the tree's mean arrival.
 
-The figures of the sign-off run X6 on run R4 are listed below, as means over
-the registers on the ports' paths.
+The figures of the sign-off run of R6, the database of release 1.1, are
+listed below, as means over the block's registers, which the port budgets
+count from.
 
 .. list-table::
    :header-rows: 1
@@ -832,17 +833,22 @@ the registers on the ports' paths.
      - SS
      - TT
      - FF
-   * - Mean arrival of ``clk`` at its port registers
-     - 295 ps
-     - 219 ps
-     - 176 ps
-   * - Mean arrival of ``cfg_clk`` at its port registers
-     - 101 ps
-     - 74 ps
-     - 60 ps
+   * - Mean arrival of ``clk`` at its registers
+     - 303 ps
+     - 225 ps
+     - 181 ps
+   * - Mean arrival of ``cfg_clk`` at its registers
+     - 100 ps
+     - 73 ps
+     - 59 ps
+   * - Mean arrival of ``clk`` at the SRAM clock pins (run L2)
+     - 223 ps
+     - 165 ps
+     - 132 ps
 
-The skew at the port registers of ``clk`` is 12.6 ps at SS, and the worst
-clock-pin slew at TT is 45.0 ps.
+The skew at the port registers of ``clk`` is 17.2 ps at SS, and the worst
+clock-pin slew at TT is 33.4 ps. Release 1.0 (R5) had 12.6 ps and 45.0 ps,
+with the SRAMs clocked 16 ps after the registers' mean at SS.
 
 Floorplan
 =========
@@ -1018,8 +1024,8 @@ pins, so the drop in the chip's own grid comes on top of it. At the typical
 corner's 0.7 V this is 14 mV on VDD and 14 mV on VSS. The analysis assumes
 3 mW for each bank and 4 mW for each codebook, 20 mW for the six macros,
 which is 28.6 mA at 0.7 V. The standard cells add the power of the workload
-run. In run X6 the workload gave 87.7 mW at TT and the drop was 1.42%
-(10.0 mV), with the grid fed at its M9 pins.
+run. In R6's sign-off run the workload gave 87.6 mW at TT and the drop was
+1.42% (9.9 mV), with the grid fed at its M9 pins.
 
 Timing plan
 ===========
@@ -1120,7 +1126,7 @@ The paths below set the structure of the pipeline.
        the pins two or three delay buffers each, about 1,500 cells. The
        SRAMs are instead clocked ahead of those registers (section 4.7), and
        the hold repair at the tree stage buffered their inputs with 83 cells
-       (run H6).
+       (run H6), as many as remain in the routed database of R6.
 
 Fanout rule
 -----------
@@ -1257,14 +1263,14 @@ The figures measured so far against these targets are listed below.
      - 53.25%
      - Run R5
    * - Setup and hold slack, worst corner, ``func``
-     - +7.3 ps, +5.8 ps
-     - Sign-off run of R5
+     - +8.5 ps, +8.0 ps
+     - Sign-off run of R6
    * - Power, workload at TT
-     - 87.7 mW
-     - Sign-off run of R5
+     - 87.6 mW
+     - Sign-off run of R6
    * - Static IR drop
      - 1.42%
-     - Sign-off run of R5
+     - Sign-off run of R6
 
 Stage slack, fanout and the Vt share are reported by the own checks
 stage_slack, fanout and vt_mix. Their latest figures, and the placed cell
