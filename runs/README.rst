@@ -587,6 +587,42 @@ that the stage does not give. Each run has a record in this folder.
      - \-
      - \-
      - ``ci_timing.rst``
+   * - R6
+     - ``make signoff`` of 7048313 on a fresh clone, release 1.1
+     - +8.5
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 18,955
+     - ``r6_release.rst``
+   * - X12
+     - release run on R6 at b3e21ea
+     - +8.5
+     - 0
+     - +8.0
+     - \-
+     - 0
+     - 18,955
+     - ``r6_release.rst``
+   * - V6
+     - ``make views`` on R6, every view check passed
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``r6_release.rst``
+   * - L2
+     - clock insertion delay of R6
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``r6_release.rst``
 
 Area is cells and macros. P1 holds ideal clocks and placement parasitics, and
 its hold figure is before hold repair. I1 and P6 to P8 hold ideal clocks and
@@ -602,9 +638,9 @@ ECO's figures after its route, with its own extraction, not sign-off's.
 X10's DRC column is its count of M2 minimum-area markers from the routing
 check; its deck also failed (24,301 V1.M2.EN.2 markers on 77 of 384 windows). R1, X1, R2 and X3 hold
 sign-off's figures with extracted parasitics, as do R4, X4 to X7, R5, X8, X9,
-X10, X11 and W2. Their hold column is the worst at FF in ``func`` and, for X1, the worst
+X10, X11, W2, R6 and X12. Their hold column is the worst at FF in ``func`` and, for X1, the worst
 in ``shift``. P4 repeated P3 exactly and has no row, as did I2 with I1. P1,
 C1, C2 and G1 are of the RTL before the lane's area rework. P2 to R1, X1 and
 E1 are of the RTL before the freeze, and P5, R2, X3 and R3 are of the frozen
 RTL. R4, X4 to X7, I1, R5, X8, X9, P6 to P8, H1 to H7, W1, W2, V1 to V5, E2 to E7, X10,
-X11 and I3 to I5 are of the RTL with the normalizer cut again after the freeze.
+X11, I3 to I5, R6, X12, V6 and L2 are of the RTL with the normalizer cut again after the freeze.
