@@ -215,7 +215,9 @@ is kept in ``build/flow/views/logs``.
        edge and layer of the specification, and the supply pins must be the
        database's M9 straps. M1 to M6 and M8 must be obstructed over the
        whole block, M7 everywhere but inside the reserved stripes, and M9
-       nowhere over a supply pin.
+       nowhere over a supply pin. Every pin shape must also equal release
+       1.0's, listed in ``checks/release_1.0_pins.txt``, so that a top that
+       integrated 1.0 takes the later views unchanged.
    * - ``checks/views_netlist.py``
      - The instance count of each cell and the port bits and directions of
        both netlists against the database. The timing netlist is compared
