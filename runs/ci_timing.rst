@@ -168,3 +168,19 @@ items. Synthesis took 7 min 23 s and global placement 9 min 28 s, and the
 globally placed database equals R5's byte for byte (SHA-1 3dca533a8b1e).
 The test keeps every check that it ran before. It was not timed again on
 an idle machine.
+
+I6: the test at release 1.1
+===========================
+
+I6 is the test command at commit 379afa3, after release 1.1's records, run
+the same way on an otherwise idle machine. It passed in 28 min 26 s::
+
+    ci: rtl branch passed after 687 s
+    ci: layout branch passed after 1705 s
+
+Its flow inputs equal I5's, and its globally placed database equals I5's
+and R5's (SHA-1 3dca533a8b1e), yet synthesis took 7 min 59 s and global
+placement 12 min 24 s, against 7 min 23 s and 9 min 28 s in I5 beside R6.
+The same work took 3 min longer in global placement alone, so the
+machine's speed varied between the two runs. The cause was not
+investigated, and the test is 5 min over its 23 minutes of I4 and I5.
