@@ -362,6 +362,11 @@ Addresses are word addresses with 32-bit data. The map is listed below.
      - SHIFT
      - ro
      - Covariance shift of each chain
+   * - 0x003
+     - CODEBOOK_SIZE
+     - rw
+     - Codeword groups scored per chain (release 1.2 only; unmapped in
+       releases 1.0 and 1.1)
    * - 0x400 to 0x7FF
      - CODEBOOK0
      - rw
@@ -377,8 +382,9 @@ Addresses are word addresses with 32-bit data. The map is listed below.
 
 Every request is acknowledged, including those to unmapped addresses and
 writes to read-only registers, which change nothing. Bits not listed below
-read as 0 and ignore writes. Reads have no side effects. CONTROL, STATUS and
-SHIFT live in the ``clk`` domain and are reset by ``rst_n`` only.
+read as 0 and ignore writes. Reads have no side effects. CONTROL, STATUS,
+SHIFT and, in release 1.2, CODEBOOK_SIZE live in the ``clk`` domain and are
+reset by ``rst_n`` only.
 
 The fields of CONTROL are listed below.
 
@@ -461,6 +467,47 @@ The fields of SHIFT are listed below.
 
 Both shifts are written when a set's last snapshot has been accumulated and
 hold their value until the next set reaches that point.
+
+CODEBOOK_SIZE (release 1.2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 adds the register CODEBOOK_SIZE at 0x003, which releases 1.0
+and 1.1 leave unmapped. Its field is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 10 10 46
+
+   * - Bits
+     - Field
+     - Access
+     - Reset
+     - Description
+   * - 5:0
+     - groups
+     - rw
+     - 63
+     - Codeword groups scored per chain minus one. A group is four
+       codewords, so 4(``groups`` + 1) codewords, 4 to 256, are scored.
+
+Bits 31:6 read as 0 and ignore writes. The register sits in the ``clk``
+domain beside CONTROL and is reset by ``rst_n`` alone: ``cfg_rst_n`` leaves
+it as it is. Correlation then scores codewords 0 to 4(``groups`` + 1) - 1 of
+each chain, and the codewords above them are neither read nor compared
+(*Beam refinement engine specification*, section 2.7).
+
+``groups`` is copied together with CONTROL's iteration and snapshot counts
+when the first snapshot of a set is accepted, and the set uses the copy to
+its end. A write therefore takes effect at the next set, whether it lands
+while the block is idle, while it accumulates, or while it correlates. A
+write that completes in the same ``clk`` cycle as the acceptance of a set's
+first snapshot also takes effect at the next set: the copy takes the value
+that the register held before that cycle's write.
+
+Software written for release 1.1 read 0 at 0x003 and its writes there were
+ignored. In release 1.2 a read of 0x003 gives the value of ``groups``, 63
+(0x0000_003F) after reset, and a write there sets it. Software that never
+writes 0x003 gets the results and cycle counts of release 1.1 exactly.
 
 Codebook window
 ---------------

@@ -442,6 +442,16 @@ codewords until they are compared, and for the best one it keeps the index,
 the phases, the exact correlation c and the gain. The codebook is not read
 again after scoring.
 
+Release 1.2 lets software score fewer codewords. The field ``groups`` of the
+register CODEBOOK_SIZE (*Beam refinement engine interface*, section 5.3),
+copied at the set's first accepted snapshot, sets the number of codeword
+groups per chain minus one, a group being four codewords. Correlation then
+scores codewords 0 to 4(``groups`` + 1) - 1 of each chain in index order,
+with the same tie rule. Codewords above the last scored group are never read
+and never compete, including those that the lanes' next-codeword registers
+would fetch ahead. At the reset value of 63 all 256 codewords are scored, as
+in releases 1.0 and 1.1. Local search is unchanged.
+
 Local search
 ------------
 
@@ -563,7 +573,9 @@ element, using its own phase-to-weight table. Four codewords take 16 cycles.
 The codebook is read once every four cycles into the lanes' next-codeword
 registers, and register accesses use the other cycles. The quantizer's
 magnitude unit forms each gain, so the lane multipliers are never needed for
-it. A chain's 256 codewords thus take 64 x 16 = 1,024 cycles. The quantizer
+it. A chain's 256 codewords thus take 64 x 16 = 1,024 cycles, and in
+release 1.2 a chain's 4(``groups`` + 1) codewords take 16(``groups`` + 1)
+cycles. The quantizer
 holds the winner's phases and its exact correlation sum, so local search never
 reads the codebook.
 
@@ -594,8 +606,9 @@ is budgeted below, without the fill of the pipelines between phases.
    * - Eight iterations per chain, chains alternating
      - 16 x 64 + 33
      - 1,057
-   * - Correlation of 2 x 256 codewords
-     - 2 x 1,024 + 10
+   * - Correlation of 2 x 256 codewords (release 1.2: of
+       2 x 4(``groups`` + 1) codewords)
+     - 2 x 1,024 + 10 (release 1.2: 2 x 16(``groups`` + 1) + 10)
      - 2,058
    * - Local search, 16 steps per chain
      - 2 x 16 x 51
@@ -606,6 +619,13 @@ is budgeted below, without the fill of the pipelines between phases.
    * - Total
      -
      - 5,013
+
+In release 1.2 the worst case is 264 + 1,057 + 2 x 16(``groups`` + 1) +
+10 + 1,632 + 2 cycles: 5,013 at ``groups`` = 63 and 2,997 at ``groups`` =
+0. Only the correlation term depends on ``groups``, so a set whose best
+codeword lies in group 0 on both chains, and whose local search is therefore
+the same, reports 2 x 16 x 63 = 2,016 cycles sooner at ``groups`` = 0 than at
+63.
 
 The measured report latencies are listed below.
 
@@ -690,8 +710,8 @@ the ports is given in *Beam refinement engine interface*, section 7.
      - Effect
    * - ``rst_n``
      - The set in progress is abandoned and gives no result. The snapshot
-       buffers are emptied. CONTROL, STATUS and SHIFT return to their reset
-       values, and the result outputs return to 0. Covariance and codebook
+       buffers are emptied. CONTROL, STATUS and SHIFT, and in release 1.2
+       CODEBOOK_SIZE, return to their reset values, and the result outputs return to 0. Covariance and codebook
        contents are kept, and the first snapshot of the next set overwrites
        the covariance. On the ``clk`` side of the bridge the acknowledge level
        and the read data are not cleared. They follow the handshake, so an
@@ -700,7 +720,9 @@ the ports is given in *Beam refinement engine interface*, section 7.
        the reset has ended. No access starts while the reset is in effect.
    * - ``cfg_rst_n``
      - The ``cfg_clk`` side of the bridge returns to idle with its request
-       level and ``reg_ack`` at 0. The held request fields carry no reset. An
+       level and ``reg_ack`` at 0. The ``clk`` domain's registers, CODEBOOK_SIZE
+       of release 1.2 included, keep their values. The held request fields
+       carry no reset. An
        access that had reached the ``clk`` side is completed there. The
        ``cfg_clk`` side takes no new request until the ``clk`` side has
        withdrawn its acknowledge.
