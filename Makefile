@@ -5,6 +5,7 @@
 PYTHON       ?= python3
 SIGNOFF      ?= signoff
 SIGNOFF_CFG   = signoff/beam_refine.toml
+SIGNOFF_ECO_CFG = signoff/beam_refine_eco.toml
 SIGNOFF_OUT  ?= build/signoff
 THREADS      ?= 8
 
@@ -13,7 +14,7 @@ include flow/flow.mk
 include checks/checks.mk
 include formal/formal.mk
 
-.PHONY: test ci ci-rtl ci-layout ci-branch-rtl ci-branch-layout function flow-ci early cases model-check docs signoff signoff-eco clock-latency worst-paths picture
+.PHONY: test ci ci-rtl ci-layout ci-branch-rtl ci-branch-layout function eco-function flow-ci early cases model-check docs signoff signoff-base signoff-eco clock-latency worst-paths picture
 
 # -----------------------------------------------------------------------------
 # Continuous integration
@@ -65,12 +66,17 @@ $(addprefix ci-branch-,$(CI_BRANCHES)): ci-branch-%:
 	echo "ci: $* branch $$result after $$(( $$(date +%s) - start )) s" | tee $(CI_LOGS)/$*.result; \
 	test $$result = passed
 
-ci-rtl: model-check function check-iteration-latency check-xprop
+ci-rtl: model-check function eco-function check-iteration-latency check-xprop
 
 ci-layout: flow-ci early check-floorplan
 
 function:
 	$(SIGNOFF) run $(SIGNOFF_CFG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
+
+# The release 1.2 patch applied to a copy, and the patched bench on the
+# patched RTL
+eco-function: eco-source
+	$(SIGNOFF) run $(SIGNOFF_ECO_CFG) -j $(THREADS) --only design,bench --out $(SIGNOFF_OUT)/eco_function
 
 flow-ci: $(PLACE_TARGET)
 
@@ -101,25 +107,29 @@ docs:
 # Sign-off
 # -----------------------------------------------------------------------------
 
-# The own checks run even when the sign-off run fails, so that one call
-# reports every miss. SIGNOFF_FLAGS=--record renews the rows of the run's
-# level in runs/signoff.csv (beam_refine here, beam_refine-eco for
-# signoff-eco).
+# make signoff builds release 1.1's routed database, applies the release 1.2
+# ECO to it and judges the ECO's layout with its own configuration. The own
+# checks then run on the ECO's database and the patched RTL, even when the
+# sign-off run fails, so that one call reports every miss.
+# SIGNOFF_FLAGS=--record renews the rows of the run's level in
+# runs/signoff.csv (beam_refine-eco here, beam_refine for signoff-base).
 SIGNOFF_FLAGS ?=
+ECO_RTL        = $(ECO_COPY)/rtl/beam_refine_pkg.sv $(filter-out %/beam_refine_pkg.sv,$(sort $(wildcard $(ECO_COPY)/rtl/*.sv)))
 
 signoff: final
+	$(MAKE) --no-print-directory eco
 	status=0; \
-	$(SIGNOFF) run $(SIGNOFF_CFG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) checks check-routed formal || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_ECO_CFG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/eco || status=1; \
+	$(MAKE) checks check-routed formal CHECK_RTL="$(ECO_RTL)" || status=1; \
 	exit $$status
 
-# The ECO's layout against its own configuration, which holds it to the
-# flow's routed database
-$(ECO_RESULTS)/6_final.gds:
-	$(MAKE) eco
+# Release 1.1's own sign-off run, on the flow's routed database
+signoff-base: final
+	$(SIGNOFF) run $(SIGNOFF_CFG) -j $(THREADS) $(SIGNOFF_FLAGS)
 
-signoff-eco: $(ECO_RESULTS)/6_final.gds
-	$(SIGNOFF) run signoff/beam_refine_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/eco
+# The ECO's sign-off run alone, on the layout that make eco wrote
+signoff-eco:
+	$(SIGNOFF) run $(SIGNOFF_ECO_CFG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/eco
 
 # -----------------------------------------------------------------------------
 # Clock insertion delay

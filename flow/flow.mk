@@ -169,36 +169,80 @@ views-check-fanout:
 	@grep -v -E '^(OpenROAD|Features|This program|Components|\[)' $(VIEWS)/logs/fanout.log > $(VIEWS)/fanout.rpt
 	@cat $(VIEWS)/logs/fanout_loads.txt >> $(VIEWS)/fanout.rpt 2>/dev/null || true
 
-# ECO on the routed block: setup and hold repair of the endpoints under a
-# margin, at sign-off's parasitics, an incremental route of the nets that it
-# touched, and the flow's final report and GDS as the variant "eco". It runs
-# on the routed database as it stands and rebuilds it only when it is
-# missing, and it needs the parasitics of a sign-off run on that database.
+# -----------------------------------------------------------------------------
+# Release 1.2 ECO
+# -----------------------------------------------------------------------------
+
+# The patches in eco/ change a copy of the project in build/eco/src, whose
+# model writes the cases again and whose RTL is synthesized with the flow's
+# settings. That netlist is the reference of the equivalence check, and the
+# changed registers' cones are taken from it into a copy of the routed
+# database. The ECO reads the parasitics that sign-off extracts from that
+# database, in a run of the extraction alone, which is redone when the
+# database's content changes.
+ECO_PATCHES       = $(sort $(wildcard eco/*.patch))
+ECO_COPY          = build/eco/src
+ECO_DESIGN        = build/eco/design.json
+ECO_SYNTH         = $(abspath build/eco/flow)
+ECO_NETLIST       = $(ECO_SYNTH)/results/asap7/beam_refine/base/1_2_yosys.v
+ECO_PATCH         = build/eco/patch.tcl
 ECO_RESULTS       = $(FLOW_WORK)/results/asap7/beam_refine/eco
 ECO_LOGS          = $(FLOW_WORK)/logs/asap7/beam_refine/eco
 ECO_REPORTS       = $(FLOW_WORK)/reports/asap7/beam_refine/eco
-ECO_SPEF_DIR     ?= $(SIGNOFF_OUT)/beam_refine/parasitics
-ECO_SETUP_MARGIN ?= 10
-# Hold is repaired 2 ps above the sign-off goal of 10 ps: the rerouted nets'
-# parasitics differ from those that the repair reads (E6: 9.92 ps at
-# sign-off after a repair to 10 ps).
-ECO_HOLD_MARGIN  ?= 12
+ECO_EXTRACT_OUT   = $(SIGNOFF_OUT)/base_parasitics
+ECO_SPEF_DIR      = $(ECO_EXTRACT_OUT)/parasitics
+ECO_LEFS          = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_L_1x_220121a.lef \
+                    asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef fakeregfile_128x64.lef)
+ECO_LIBERTY       = $(wildcard $(foreach group,AO OA INVBUF SIMPLE,$(foreach flavour,LVT SLVT,\
+                    $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(flavour)_TT_nldm_2*.lib.gz))) \
+                    $(foreach flavour,LVT SLVT,$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_$(flavour)_TT_nldm_220123.lib)
+
+# Repair works on touched paths only: the margins lie below the slack that
+# the untouched paths keep in release 1.1 (R6: +8.5 ps setup at SS, +8.0 ps
+# hold at FF), and above the targets of release 1.2 (+7.3 and +5.8 ps).
+ECO_SETUP_MARGIN ?= 7.5
+ECO_HOLD_MARGIN  ?= 7
 ECO_FILL_CELLS    = $(foreach flavour,L SL,$(addsuffix _ASAP7_75t_$(flavour),FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10))
 
 $(FLOW_RESULTS)/6_final.odb:
 	$(MAKE) final
 
-eco: $(FLOW_RESULTS)/6_final.odb
-	test -e $(ECO_SPEF_DIR)/SS.spef -a -e $(ECO_SPEF_DIR)/FF.spef \
-	  || (echo "eco: no sign-off parasitics in $(ECO_SPEF_DIR), run make signoff first"; exit 1)
+.PHONY: eco-source eco-synth eco-patch
+
+eco-source:
+	$(PYTHON) flow/eco_source.py --copy $(ECO_COPY) --design $(ECO_DESIGN) $(ECO_PATCHES)
+
+eco-synth: eco-source
+	$(MAKE) -C $(ECO_COPY) --no-print-directory synth FLOW_BUILD=$(ECO_SYNTH) NUM_CORES=$(NUM_CORES) FLOW_HOME=$(FLOW_HOME)
+
+eco-patch: eco-synth $(FLOW_RESULTS)/6_final.odb
+	$(PYTHON) flow/eco_patch.py --base $(FLOW_RESULTS)/1_2_yosys.v --patched $(ECO_NETLIST) \
+	  --lef $(ECO_LEFS) --liberty $(ECO_LIBERTY) --work build/eco/cones --out $(ECO_PATCH) > build/eco/patch.log 2>&1 \
+	  || (tail -20 build/eco/patch.log; exit 1)
+	grep -v "^eco_patch: \(new\|reads\|changed\) " build/eco/patch.log
+
+.PHONY: eco-parasitics
+
+eco-parasitics: $(FLOW_RESULTS)/6_final.odb
+	@sum=$$(sha256sum < $(FLOW_RESULTS)/6_final.odb); \
+	if [ "$$sum" = "$$(cat $(ECO_EXTRACT_OUT)/database.sha256 2>/dev/null)" ] && [ -e $(ECO_SPEF_DIR)/SS.spef ] \
+	   && [ -e $(ECO_SPEF_DIR)/FF.spef ]; then \
+	  echo "eco-parasitics: kept, the routed database is unchanged"; \
+	else \
+	  $(SIGNOFF) run $(SIGNOFF_CFG) -j $(THREADS) --only parasitics --out $(ECO_EXTRACT_OUT) || exit 1; \
+	  echo "$$sum" > $(ECO_EXTRACT_OUT)/database.sha256; \
+	fi
+
+eco: eco-patch eco-parasitics
 	rm -rf $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS)
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS)
-	ECO_IN=$(FLOW_RESULTS)/6_final.odb ECO_OUT=$(ECO_RESULTS)/6_1_fill.odb ECO_SPEF_DIR=$(abspath $(ECO_SPEF_DIR)) \
-	  ECO_SDC=$(abspath constraints/beam_refine_func.sdc) ECO_DONT_USE="$(FLOW_DONT_USE)" \
+	ECO_IN=$(FLOW_RESULTS)/6_final.odb ECO_PATCH=$(abspath $(ECO_PATCH)) ECO_OUT=$(ECO_RESULTS)/6_1_fill.odb \
+	  ECO_SPEF_DIR=$(abspath $(ECO_SPEF_DIR)) ECO_SDC=$(abspath constraints/beam_refine_func.sdc) ECO_DONT_USE="$(FLOW_DONT_USE)" \
 	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	  ECO_FILL_CELLS="$(ECO_FILL_CELLS)" ECO_THREADS=$(NUM_CORES) ECO_REPORT_DIR=$(ECO_REPORTS) FLOW_HOME=$(FLOW_HOME) \
 	  $(OPENROAD) -no_init -exit flow/eco.tcl > $(ECO_LOGS)/6_0_eco.log 2>&1 \
 	  || (tail -30 $(ECO_LOGS)/6_0_eco.log; exit 1)
+	grep "FLW-09[4-6]" $(ECO_LOGS)/6_0_eco.log
 	cp $(FLOW_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 

@@ -2,8 +2,6 @@
 # beam_refine.common.toml: sign-off settings of the block and its ECO
 # -----------------------------------------------------------------------------
 
-design = "design.json"
-
 # -----------------------------------------------------------------------------
 # Modes
 # -----------------------------------------------------------------------------

@@ -3,6 +3,7 @@
 # -----------------------------------------------------------------------------
 
 include = ["signoff/beam_refine.limits.toml", "signoff/beam_refine.common.toml"]
+design  = "design.json"
 
 # The final layout is the flow's, and a stage's database before the final
 # one is judged with -D stage=3_place. The ECO's layout has a configuration

@@ -1,16 +1,20 @@
 # -----------------------------------------------------------------------------
-# beam_refine_eco.toml: sign-off configuration of the ECO
+# beam_refine_eco.toml: sign-off configuration of the release 1.2 ECO
 # -----------------------------------------------------------------------------
 
 include = ["signoff/beam_refine.limits.toml", "signoff/beam_refine.common.toml"]
 name    = "beam_refine-eco"
+
+# The patched copy that make eco writes: its RTL, bench, cases and
+# resynthesized netlist, named from the project's root
+design  = "build/eco/design.json"
 
 [vars]
 base    = "build/flow/results/asap7/beam_refine/base"
 results = "build/flow/results/asap7/beam_refine/eco"
 
 [files]
-synth = "$base/1_2_yosys.v"
+synth = "build/eco/flow/results/asap7/beam_refine/base/1_2_yosys.v"
 odb   = "$results/6_final.odb"
 gds   = "$results/6_final.gds"
 
@@ -18,36 +22,42 @@ gds   = "$results/6_final.gds"
 # Frozen design
 # -----------------------------------------------------------------------------
 
-# The ECO starts from the flow's routed database. It may swap, size and add
-# cells, and must leave the ports, pins, outline, clock tree, the place of
-# every other cell and the supply straps on M8 and M9 as they were.
+# The ECO adds the CODEBOOK_SIZE register and its cones to release 1.1's
+# routed database, removes the old cones that the new ones replace, and
+# reroutes the nets that it touched. The ports, pins, outline and the
+# supply straps on M8 and M9 stay as they were. Start cells that stay are
+# held in place by the cells_moved goal below, since the placement entry
+# would also count the removed cone cells.
 [frozen]
 start  = "$base/6_final.odb"
-keep   = ["logic", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
+keep   = ["ports", "pins", "pin_order", "outline"]
 layers = ["M8", "V8", "M9"]
-reason = "timing repair on the routed block"
-# On release 1.0's database (R5, run E7) the ECO sized u_quantizer/_11682_
-# up from AO21x1 to AO21x2, and the legalization moved it one site (54 nm)
-# west to fit; every other start cell kept its place (the stage locks them).
-# The entry belongs to that database. An ECO on another database names the
-# sized cells that it moved here, from its eco_changes.txt.
-except = ["u_quantizer._11682_"]
+reason = "functional ECO of release 1.2 on release 1.1's routed block"
 
 # -----------------------------------------------------------------------------
-# Targets of the ECO
+# Targets of release 1.2
 # -----------------------------------------------------------------------------
 
-# Hold gains a margin of 10 ps for flat timing at the top level, where the
-# paths inside the block see the top's loads and clock. Setup may not fall
-# below the 7.3 ps of the routed database (X7), and no cell is removed.
 [[goal]]
-figure = "hold_slack_ns"
-min    = 0.010
-
-[[goal]]
-figure = "setup_slack_ns"
-min    = 0.007
-
-[[goal]]
-figure = "cells_removed"
+figure = "cells_moved"
 max    = 0
+
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min    = 0.0073
+
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min    = 0.0058
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min    = 0.0058
+
+[[goal]]
+figure = "hold_slack_func_TT_ns"
+min    = 0.0119
+
+[[goal]]
+figure = "hold_slack_shift_TT_ns"
+min    = 0.0119
