@@ -286,6 +286,85 @@ The findings are listed below.
        after the next ``s_axis_tlast``, and STATUS counts the discard.
      - bench run framing
 
+Release 1.2 review
+==================
+
+Release 1.2 adds the CODEBOOK_SIZE register (*Beam refinement engine
+interface*, section 5.3) as a functional ECO on release 1.1's routed
+database. Section 9 of the plan, which describes the change and the ECO, was
+reviewed against the requirements, with the rest of the plan as context. The
+review gave findings R3-1 to R3-7, three of them serious. They apply to
+release 1.2 only and are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 33 18
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R3-1
+     - The plan took the difference between the two synthesized netlists
+       as the ECO. A flat resynthesis renumbers every combinational cell,
+       and the routed database holds scan, tree, hold and repair cells that
+       no synthesized netlist has, so such a difference replaces placed
+       cells far outside the sequencer and the register port.
+     - Serious
+     - The patch holds only the fan-in cones of the register pins whose
+       function the change alters, bounded by register pins, and is
+       inserted by script. The resynthesized patched RTL is the
+       equivalence reference.
+     - sign-off of the ECO (frozen, equiv, goal cells_moved), the ECO's
+       listing of cells added and removed by unit
+   * - R3-2
+     - A new flop on an existing clock leaf moves that leaf's other sinks
+       by up to 2 ps, which can take an untouched path below the setup and
+       TT hold targets.
+     - Serious
+     - Every register on a leaf that gains sinks counts as touched, with
+       the new and changed paths, and touched paths are repaired.
+     - sign-off timing of the ECO, the table of the reloaded leaf's sinks
+       in the ECO's run record
+   * - R3-3
+     - A leaf chosen by place alone can sit behind a clock gate that is
+       closed when software writes, so the write is lost and the next set
+       scores 256 codewords.
+     - Serious
+     - Each new register is clocked from the leaf of a register of its
+       unit that the patched netlist clocks from the same net. CODEBOOK_SIZE
+       takes CONTROL's leaf, and neither is gated.
+     - bench runs of the groups test (writes while idle, accumulating and
+       correlating) on the ECO's netlist in gate simulation, equiv
+   * - R3-4
+     - The nearest chain to the register port can be the ``cfg_clk``
+       chain 0.
+     - Minor
+     - The new ``clk`` flops join chains 1 to 7 only.
+     - own check scan_shift, routed chain trace of own check floorplan
+   * - R3-5
+     - The latency at ``groups`` = 0 was stated as 3,007 cycles, while the
+       formula gives 2,997.
+     - Minor
+     - 2,997 cycles, with the fixed terms of the specification's
+       report-latency table.
+     - bench run of the groups test at ``groups`` = 0 against 63
+   * - R3-6
+     - The abstract is compared with release 1.0's pins while the frozen
+       table starts at release 1.1.
+     - Minor
+     - No change. Release 1.1's pins equal release 1.0's (V6), so both
+       checks hold the same pins.
+     - views check lef
+   * - R3-7
+     - Repairing a touched path by upsizing a start cell widens it, and
+       legalization then moves a neighbour.
+     - Minor
+     - Start cells are locked before every legalization and kept from
+       repair. Sizing and buffering use new cells.
+     - goal cells_moved of the ECO's sign-off
+
 Changes to the plan
 ===================
 

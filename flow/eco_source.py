@@ -20,6 +20,8 @@ def fail(message):
 
 
 def same_tree(left, right):
+    if pathlib.Path(left).is_file():
+        return pathlib.Path(right).is_file() and filecmp.cmp(left, right, shallow=False)
     compare = filecmp.dircmp(left, right)
     if compare.left_only or compare.diff_files or compare.funny_files:
         return False
