@@ -335,8 +335,8 @@ release 1.2 only and are listed below.
      - Each new register is clocked from the leaf of a register of its
        unit that the patched netlist clocks from the same net. CODEBOOK_SIZE
        takes CONTROL's leaf, and neither is gated.
-     - bench runs of the groups test (writes while idle, accumulating and
-       correlating) on the ECO's netlist in gate simulation, equiv
+     - bench run groups (writes while idle, accumulating and correlating),
+       also in gate simulation of the ECO's netlist, equiv
    * - R3-4
      - The nearest chain to the register port can be the ``cfg_clk``
        chain 0.
@@ -349,7 +349,7 @@ release 1.2 only and are listed below.
      - Minor
      - 2,997 cycles, with the fixed terms of the specification's
        report-latency table.
-     - bench run of the groups test at ``groups`` = 0 against 63
+     - bench run groups (``groups`` = 0 against 63)
    * - R3-6
      - The abstract is compared with release 1.0's pins while the frozen
        table starts at release 1.1.

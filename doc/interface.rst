@@ -499,10 +499,10 @@ each chain, and the codewords above them are neither read nor compared
 ``groups`` is copied together with CONTROL's iteration and snapshot counts
 when the first snapshot of a set is accepted, and the set uses the copy to
 its end. A write therefore takes effect at the next set, whether it lands
-while the block is idle, while it accumulates, or while it correlates. A
-write that completes in the same ``clk`` cycle as the acceptance of a set's
-first snapshot also takes effect at the next set: the copy takes the value
-that the register held before that cycle's write.
+while the block is idle, while it accumulates, or while it correlates. If
+the write and the first snapshot of a set fall in the same ``clk`` cycle,
+the set uses the old value, as for CONTROL's counts. From the port, the
+order of a write in flight and the start of a set is free (section 6).
 
 Software written for release 1.1 read 0 at 0x003 and its writes there were
 ignored. In release 1.2 a read of 0x003 gives the value of ``groups``, 63
@@ -558,6 +558,11 @@ Each row gives the outcome, or states that the order is free.
      - Read, merge of one quarter, write. A correlation read sees the
        quarter either entirely before or entirely after the write.
    * - Write of the iteration or snapshot count during a set
+     - Takes effect at the next set. If the write and the first snapshot of
+       a set fall in the same ``clk`` cycle, the set uses the old value. From
+       the port, the order of a write in flight and the start of a set is
+       free.
+   * - Write of CODEBOOK_SIZE during a set (release 1.2)
      - Takes effect at the next set. If the write and the first snapshot of
        a set fall in the same ``clk`` cycle, the set uses the old value. From
        the port, the order of a write in flight and the start of a set is

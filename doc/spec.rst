@@ -711,9 +711,9 @@ the ports is given in *Beam refinement engine interface*, section 7.
    * - ``rst_n``
      - The set in progress is abandoned and gives no result. The snapshot
        buffers are emptied. CONTROL, STATUS and SHIFT, and in release 1.2
-       CODEBOOK_SIZE, return to their reset values, and the result outputs return to 0. Covariance and codebook
-       contents are kept, and the first snapshot of the next set overwrites
-       the covariance. On the ``clk`` side of the bridge the acknowledge level
+       CODEBOOK_SIZE, return to their reset values, and the result outputs
+       return to 0. Covariance and codebook contents are kept, and the first
+       snapshot of the next set overwrites the covariance. On the ``clk`` side of the bridge the acknowledge level
        and the read data are not cleared. They follow the handshake, so an
        access that had finished keeps its acknowledge. An access that had not
        finished is dropped and restarted from the held request fields once

@@ -74,12 +74,16 @@ def main():
     project_cases = root / "tests" / "cases"
     added = []
     for case in sorted((copy / "tests" / "cases").iterdir()):
+        if not case.is_dir():
+            continue
         committed = project_cases / case.name
         if not committed.exists():
             added.append(case.name)
         elif not same_tree(committed, case):
             fail(f"case {case.name} differs from the project's after the patch")
     for case in sorted(project_cases.iterdir()):
+        if not case.is_dir():
+            continue
         if not (copy / "tests" / "cases" / case.name).exists():
             fail(f"case {case.name} is missing after the patch")
     print(f"eco_source: {len(added)} cases added by the patched model: {' '.join(added)}")
@@ -91,7 +95,8 @@ def main():
     design["files"] = [prefix + name for name in design["files"]]
     design["bench"]["files"] = [prefix + name for name in design["bench"]["files"]]
     design["bench"]["data"] = [prefix + name for name in design["bench"]["data"]]
-    design["bench"]["plusargs"] = [" ".join(word.replace("=tests/", "=" + prefix + "tests/") for word in entry.split())
+    # The groups run reads the cases that the patched model wrote.
+    design["bench"]["plusargs"] = [entry + f" +groups_cases={prefix}tests/cases" if "+test=groups" in entry.split() else entry
                                    for entry in design["bench"]["plusargs"]]
     design["spec"] = prefix + design["spec"]
     design["model"] = prefix + design["model"]
