@@ -14,7 +14,7 @@ include flow/flow.mk
 include checks/checks.mk
 include formal/formal.mk
 
-.PHONY: test ci ci-rtl ci-layout ci-branch-rtl ci-branch-layout function eco-function flow-ci early cases model-check docs signoff signoff-base signoff-eco clock-latency worst-paths picture
+.PHONY: test ci ci-rtl ci-layout ci-branch-rtl ci-branch-layout function eco-function flow-ci early cases model-check docs signoff signoff-base signoff-eco clock-latency worst-paths picture picture-eco
 
 # -----------------------------------------------------------------------------
 # Continuous integration
@@ -182,3 +182,11 @@ picture: $(PICTURE_DB)
 	mkdir -p build/picture
 	PICTURE_DB=$< PICTURE_DEF=build/picture/layout.def $(OPENROAD) -no_init -exit flow/write_def.tcl
 	$(KLAYOUT_PYTHON) flow/layout_picture.py build/picture/layout.def build/picture/layout.png $(PICTURE_LEFS)
+
+# The ECO's added cells marked on its layout
+picture-eco: $(ECO_RESULTS)/6_final.odb
+	mkdir -p build/picture
+	PICTURE_DB=$< PICTURE_DEF=build/picture/eco.def $(OPENROAD) -no_init -exit flow/write_def.tcl
+	awk '$$1 == "added" {print $$2}' $(ECO_REPORTS)/eco_changes.txt > build/picture/eco_added.txt
+	PICTURE_MARK=build/picture/eco_added.txt \
+	  $(KLAYOUT_PYTHON) flow/layout_picture.py build/picture/eco.def build/picture/eco.png $(PICTURE_LEFS)

@@ -64,7 +64,7 @@ foreach line [split [read $list] \n] {
   if {$line eq ""} {
     continue
   }
-  lassign $line leaf name
+  lassign [split $line " "] leaf name
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
     puts "SINK $corner $name absent"
@@ -72,6 +72,10 @@ foreach line [split [read $list] \n] {
   }
   set clock [pin_of $inst CLK]
   set data  [pin_of $inst D]
+  if {$clock eq "" || $data eq ""} {
+    puts "SINK $corner $name no clock or data pin"
+    continue
+  }
   set arrival [get_property $clock arrival_max_rise]
   puts [format "SINK %s %-60s arrival %7.1f setup %7s hold %7s" $corner $name $arrival \
           [worst max $data] [worst min $data]]

@@ -1,6 +1,7 @@
 # -----------------------------------------------------------------------------
 # layout_picture.py: small PNG of a placed or routed DEF, by unit
 # -----------------------------------------------------------------------------
+import os
 import re
 import sys
 
@@ -23,6 +24,12 @@ UNITS = [
 ]
 OTHER_COLOUR = "#b0b0b0"
 MACRO_COLOUR = "#303030"
+MARK_COLOUR  = "#e00000"
+
+# With PICTURE_MARK naming a list of instances (one per line, an ECO's
+# added cells), the other cells are grey and each listed one gets a mark of
+# MARK_SIZE um, so that single cells show at this scale.
+MARK_SIZE = 1.5
 
 def read_def(path):
     text = open(path).read()
@@ -51,8 +58,13 @@ def main(def_path, lef_paths, png_path):
     layout = db.Layout()
     layout.dbu = 1.0 / units
     top = layout.create_cell("picture")
+    marked = set()
+    if os.environ.get("PICTURE_MARK"):
+        marked = {line.split()[0].replace("\\", "") for line in open(os.environ["PICTURE_MARK"]) if line.strip()}
+    colours = [] if marked else UNITS
     layers = {}
-    for index, (pattern, colour) in enumerate(UNITS + [("other", OTHER_COLOUR), ("macro", MACRO_COLOUR), ("die", "#000000")]):
+    for index, (pattern, colour) in enumerate(colours + [("other", OTHER_COLOUR), ("macro", MACRO_COLOUR),
+                                                        ("mark", MARK_COLOUR), ("die", "#000000")]):
         layers[pattern] = (layout.layer(index + 1, 0), colour)
 
     top.shapes(layers["die"][0]).insert(db.Box(die[0], die[1], die[2], die[3]))
@@ -65,8 +77,12 @@ def main(def_path, lef_paths, png_path):
         box = db.Box(x, y, x + int(width * units), y + int(height * units))
         if width > 5 and height > 5:
             key = "macro"
+        elif name.replace("\\", "") in marked:
+            half = int(MARK_SIZE * units / 2)
+            top.shapes(layers["mark"][0]).insert(db.Box(x - half, y - half, x + half, y + half))
+            continue
         else:
-            key = next((pattern for pattern, _ in UNITS if re.match(pattern, name.replace("\\", ""))), "other")
+            key = next((pattern for pattern, _ in colours if re.match(pattern, name.replace("\\", ""))), "other")
         top.shapes(layers[key][0]).insert(box)
 
     view = lay.LayoutView()
