@@ -62,9 +62,8 @@ below.
      - Clock insertion delay measured on R6 with the parasitics of its
        sign-off run (section 5)
    * - E8
-     - Release 1.2: the CODEBOOK_SIZE ECO (``make eco``) on a copy of R6
-   * - X13
-     - Sign-off run of E8's layout with the ECO's configuration
+     - Release 1.2: the first CODEBOOK_SIZE ECO (``make eco``) on a copy of
+       R6, whose route had not ended when these notes were written
 
 R5 reproduced R4 exactly: its layout picture is the same file, and every
 figure of its sign-off run equals X7's. The figures that cite R4, X7 and L1
@@ -75,13 +74,14 @@ Its figures (R6, X12, V6 and L2) replace release 1.0's where the two
 differ. Figures of the outline, pins, RTL and bench that cite R4 or X7 hold
 for both releases.
 
-Release 1.2 (E8) is release 1.1 with the register CODEBOOK_SIZE, added as
-an ECO on R6's routed database. It keeps the outline, the pins, the pin
-order, the M7 reservation and the place of every cell of R6, and adds 430
-cells next to the sequencer, the quantizer and the register port. A top that integrated
-release 1.1 reads the same abstract. Software that never writes 0x003 sees
-release 1.1's behaviour, and a read of 0x003 now returns 63 after reset
-instead of 0.
+Release 1.2 is release 1.1 with the register CODEBOOK_SIZE, added as an
+ECO on R6's routed database. The ECO keeps the outline, the pins, the pin
+order, the M7 reservation and the place of every cell of R6 (its sign-off
+configuration holds all of these), and in E8 it added 430 cells next to the
+sequencer, the quantizer and the register port. Software that never writes
+0x003 sees release 1.1's behaviour, and a read of 0x003 returns 63 after
+reset instead of 0. Release 1.2 is not signed off, and no view of it has
+been written, so every figure below is release 1.1's.
 
 Views
 =====

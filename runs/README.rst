@@ -632,6 +632,26 @@ that the stage does not give. Each run has a record in this folder.
      - \-
      - \-
      - ``r6_release.rst``
+   * - E8a
+     - release 1.2 ECO script by hand on a copy of R6, stopped in its
+       detailed route to free memory for E8
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``e8_eco.rst``
+   * - E8
+     - ``make eco`` (release 1.2) on a copy of R6, after repair; route
+       still running at the record
+     - +8.5
+     - 0
+     - +7.1
+     - \-
+     - 2,181, 316 (first route)
+     - \-
+     - ``e8_eco.rst``
 
 Area is cells and macros. P1 holds ideal clocks and placement parasitics, and
 its hold figure is before hold repair. I1 and P6 to P8 hold ideal clocks and
@@ -653,3 +673,8 @@ C1, C2 and G1 are of the RTL before the lane's area rework. P2 to R1, X1 and
 E1 are of the RTL before the freeze, and P5, R2, X3 and R3 are of the frozen
 RTL. R4, X4 to X7, I1, R5, X8, X9, P6 to P8, H1 to H7, W1, W2, V1 to V5, E2 to E7, X10,
 X11, I3 to I6, R6, X12, V6 and L2 are of the RTL with the normalizer cut again after the freeze.
+E8 holds the ECO session's figures after its repair, setup over every
+endpoint and hold over the touched pins, with sign-off's parasitics of R6
+and global-route estimates for the changed nets, and the router's
+violations after its first two iterations. E8a and E8 are of release 1.1's
+RTL with the release 1.2 patch.
