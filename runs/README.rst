@@ -596,6 +596,16 @@ that the stage does not give. Each run has a record in this folder.
      - \-
      - \-
      - ``ci_timing.rst``
+   * - I7
+     - continuous integration at 6b146ac with the patched bench, 29 min
+       34 s beside E8
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``ci_timing.rst``
    * - R6
      - ``make signoff`` of 7048313 on a fresh clone, release 1.1
      - +8.5
@@ -672,7 +682,7 @@ in ``shift``. P4 repeated P3 exactly and has no row, as did I2 with I1. P1,
 C1, C2 and G1 are of the RTL before the lane's area rework. P2 to R1, X1 and
 E1 are of the RTL before the freeze, and P5, R2, X3 and R3 are of the frozen
 RTL. R4, X4 to X7, I1, R5, X8, X9, P6 to P8, H1 to H7, W1, W2, V1 to V5, E2 to E7, X10,
-X11, I3 to I6, R6, X12, V6 and L2 are of the RTL with the normalizer cut again after the freeze.
+X11, I3 to I7, R6, X12, V6 and L2 are of the RTL with the normalizer cut again after the freeze.
 E8 holds the ECO session's figures after its repair, setup over every
 endpoint and hold over the touched pins, with sign-off's parasitics of R6
 and global-route estimates for the changed nets, and the router's

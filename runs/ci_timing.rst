@@ -184,3 +184,22 @@ placement 12 min 24 s, against 7 min 23 s and 9 min 28 s in I5 beside R6.
 The same work took 3 min longer in global placement alone, so the
 machine's speed varied between the two runs. The cause was not
 investigated, and the test is 5 min over its 23 minutes of I4 and I5.
+
+I7: the test with the release 1.2 patch
+=======================================
+
+I7 is the test command at commit 6b146ac, which adds ``make eco-function``
+to the RTL branch: the patched copy, its cases and the patched bench on the
+patched RTL. It ran by ``.ci/run`` on a fresh clone with an empty home
+folder, beside E8's detailed route on eight threads (23 threads of work on
+15 cores), and passed in 29 min 34 s::
+
+    ci: rtl branch passed after 801 s
+    ci: layout branch passed after 1774 s
+
+The RTL branch took 168 s more than in I6, of which the patched copy and
+its bench (14 of 14 items, 10 runs) are about 2.5 min. Synthesis took
+6 min 56 s and global placement 14 min 4 s, and the globally placed
+database again equals R5's (SHA-1 3dca533a8b1e), so the layout branch's
+extra time is the machine's load. The test was not timed on an idle
+machine.
