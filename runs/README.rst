@@ -662,6 +662,16 @@ that the stage does not give. Each run has a record in this folder.
      - 2,181, 316 (first route)
      - \-
      - ``e8_eco.rst``
+   * - X13
+     - function checks of the ECO's configuration on the patched copy
+       (lock, design, bench, coverage, mutants), all passed
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``e8_eco.rst``
 
 Area is cells and macros. P1 holds ideal clocks and placement parasitics, and
 its hold figure is before hold repair. I1 and P6 to P8 hold ideal clocks and
@@ -686,5 +696,5 @@ X11, I3 to I7, R6, X12, V6 and L2 are of the RTL with the normalizer cut again a
 E8 holds the ECO session's figures after its repair, setup over every
 endpoint and hold over the touched pins, with sign-off's parasitics of R6
 and global-route estimates for the changed nets, and the router's
-violations after its first two iterations. E8a and E8 are of release 1.1's
+violations after its first two iterations. E8a, E8 and X13 are of release 1.1's
 RTL with the release 1.2 patch.

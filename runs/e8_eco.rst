@@ -1,6 +1,6 @@
-=========================================================
-E8: the CODEBOOK_SIZE ECO on release 1.1's routed block
-=========================================================
+===============================================================
+E8 and X13: the CODEBOOK_SIZE ECO on release 1.1's routed block
+===============================================================
 
 Release 1.2 adds the register CODEBOOK_SIZE (*Beam refinement engine
 interface*, section 5.3) to release 1.1 as a functional ECO on R6, the
@@ -8,6 +8,8 @@ routed database of release 1.1. The patches in ``eco/`` change the RTL, the
 model and the testbench of a copy of the project, and ``make eco`` takes
 the changed cones from the copy's synthesis into a copy of R6's database.
 E8 is the first run of that stage. Its layout has not been judged yet.
+X13 is the function group of the ECO's sign-off configuration on the
+patched copy.
 
 1 The runs
 ==========
@@ -129,6 +131,30 @@ The worst of the 13 hold misses, -14.5 ps, was the scan input of
 ``g_lane[2].u_lane/mul1_imag_rows[61]``, which a new flop now drives. Setup repair had
 the start cells marked don't-touch and found nothing under 7.5 ps. Hold
 repair at 7 ps, below the untouched paths' 8.0 ps, changed no start cell.
+
+X13: the function checks of the ECO's configuration
+===================================================
+
+X13 is ``signoff run signoff/beam_refine_eco.toml -j 7 --only
+lock,design,bench,coverage,mutants`` in E8's workspace at commit ba06cd2,
+after ``make eco-source`` there, so on the patched RTL and the patched bench
+with its cases from the patched model. It ran beside E8's route in 10 min
+24 s::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 30 s
+    PASS  bench        14 of 14 items passed, 157 s
+    PASS  coverage     3 of 3 items passed, 192 s
+    PASS  mutants      2 of 2 items passed, 621 s
+    figures: bench_snapshot_cycles=128 bench_report_cycles=4663 bench_groups63_report_cycles=2657 bench_groups0_report_cycles=641
+
+Coverage was 99.56% of lines and 99.25% of branches (release 1.1: 99.6%
+and 99.2%). The mutants caught were 29 of 30 and 19 of 20 in control
+logic, and the survivors were the two that release 1.1 already had
+(normalizer 30, lane 109). The bench's runs took 96 s in all, against
+the 40 s that sign-off advises. The release 1.1 bench alone had already
+exceeded that on this machine. The other checks of the configuration need
+the ECO's layout and were not run.
 
 5 Route
 =======
