@@ -63,7 +63,7 @@ below.
        sign-off run (section 5)
    * - E8
      - Release 1.2: the first CODEBOOK_SIZE ECO (``make eco``) on a copy of
-       R6, whose route had not ended when these notes were written
+       R6, which failed in its detailed route
 
 R5 reproduced R4 exactly: its layout picture is the same file, and every
 figure of its sign-off run equals X7's. The figures that cite R4, X7 and L1

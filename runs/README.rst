@@ -653,13 +653,13 @@ that the stage does not give. Each run has a record in this folder.
      - \-
      - ``e8_eco.rst``
    * - E8
-     - ``make eco`` (release 1.2) on a copy of R6, after repair; route
-       still running at the record
+     - ``make eco`` (release 1.2) on a copy of R6, failed in detailed
+       route
      - +8.5
      - 0
      - +7.1
      - \-
-     - 2,181, 316 (first route)
+     - 504
      - \-
      - ``e8_eco.rst``
    * - X13
@@ -696,5 +696,5 @@ X11, I3 to I7, R6, X12, V6 and L2 are of the RTL with the normalizer cut again a
 E8 holds the ECO session's figures after its repair, setup over every
 endpoint and hold over the touched pins, with sign-off's parasitics of R6
 and global-route estimates for the changed nets, and the router's
-violations after its first two iterations. E8a, E8 and X13 are of release 1.1's
+violations at the end of its third route. E8a, E8 and X13 are of release 1.1's
 RTL with the release 1.2 patch.

@@ -174,12 +174,41 @@ did not touch, and the stage destroyed that net's wires and started again::
     [INFO DRT-0199]   Number of violations = 573.
     [ERROR DRT-1231] Pin g_lane\[3\].u_lane/in_cov_a\[14\]$_DFF_P_/SE does not have access point
 
-Release 1.0's ECO (E6) started at 123 violations with 224 rerouted nets. E8
-starts at 2,181 with 609, among them the scan-enable nets of lane and
-normalizer flops, because each new flop took the enable net of the flop
-that it precedes. The
-third route was running when this record was written, so the stage's
-outcome, its slack after extraction and its GDS are not known.
+The third route passed its third iteration and then stopped improving,
+and the stage failed with the database kept as ``6_1_fill_failed.odb``::
+
+    [INFO DRT-0199]   Number of violations = 2666.
+    [INFO DRT-0199]   Number of violations = 794.
+    [INFO DRT-0199]   Number of violations = 705.
+    [INFO DRT-0199]   Number of violations = 591.
+    [INFO DRT-0199]   Number of violations = 504.
+    [INFO ANT-0002] Found 0 net violations.
+    [ERROR FLW-0945] ECO: 504 routing violations left, database kept as _failed
+
+E8 took 3 h 0 min from the patched copy to this failure, almost all of it
+in the three routes. The 504 markers are 175 end-of-line keep-outs, 134
+shorts, 62 metal spacing, 58 cut spacing and 42 end-of-line spacing, 325 of
+them on M2 and 108 on M3. 355 involve a net of the ECO, and 284 lie in one
+window of 20 x 20 um at x 180 to 200 um, y 40 to 60 um, in the east strip
+beside CONTROL's registers, where the register port's cones went::
+
+    violation type: Lef58SpacingEndOfLine
+        srcs: net:eco2782_Y net:eco5165_Y
+        bbox = (191.9030, 41.9220) - (191.9290, 41.9400) on Layer M2
+
+Release 1.0's ECO (E6) started at 123 violations with 224 rerouted nets and
+ended clean. E8 started at 2,181 with 609, and the cause of its failure is
+the density of new cells in one spot. Each new cell was placed at the mean
+of its neighbours, so the 157 cells of the register port's cones (the
+write of CODEBOOK_SIZE, and for each ``transfer_rdata`` bit a whole new copy
+of the read multiplexer) and the CODEBOOK_SIZE flops landed in the few free sites
+around the register port, in a strip already at 60% density. The two
+DRT-1231 stops on pins that the ECO did not touch are in line with that.
+The next attempt can build the read-data change as a delta on the existing
+cone (an OR of ``select & groups`` into each bit, because 0x003 read 0
+before), which keeps the old cells and adds a few gates a bit. It can also
+spread the new cells over free sites with a density limit and take the
+smallest scan-enable net nearby. None of these has been tried.
 
 6 Reloaded clock leaves
 =======================
@@ -192,15 +221,16 @@ parasitics, one corner per session (``SINK`` lines, for instance)::
     SINK SS u_sequencer/status_sets_done\[1\]$_SDFFE_PP0P_   arrival   315.9 setup   522.3 hold    95.9
     SINK SS u_reg_port.control_snapshots\[5\]$_SDFFE_PP1P_   arrival   315.9 setup   469.7 hold   117.0
 
-The same lines after the ECO need its sign-off parasitics, which do not
-exist yet, so the before-and-after table is still open.
+The same lines after the ECO need the sign-off parasitics of a routed ECO
+layout, so the before-and-after table is still open.
 
 7 Not run, and open
 ===================
 
-- E8's route had not ended. The ECO's sign-off run (``make signoff-eco``),
-  the own checks on its database, ``make views`` and the picture of its
-  cells (``make picture-eco``) need its layout and were not run.
+- E8 failed in its detailed route with 504 violations. The ECO's sign-off
+  run (``make signoff-eco``), the own checks on its database, ``make
+  views`` and the picture of its cells (``make picture-eco``) need a routed
+  layout and were not run.
 - The clean ``make signoff`` of a release 1.2 candidate and the release run
   were not started: the rebuild of release 1.1 alone takes about four
   hours at eight threads (R6).
