@@ -92,7 +92,7 @@ module normalizer_bound
     .clk          (clk),
     .rst          (rst),
     .check_enable (1'b0),
-    .lane_valid   (lane_valid),
+    .lane_valid   ({TAKE_COPIES{lane_valid}}),
     .lane_chain   (lane_chain),
     .lane_last    (lane_last),
     .lane_data    (lane_data),

@@ -175,7 +175,7 @@ module beam_refine
   logic                                vf_init;
   logic                                vf_init_chain;
   logic [ELEM_W-1:0]                   vf_init_index;
-  logic                                norm_take;
+  logic [TAKE_COPIES-1:0]              norm_take;
   logic                                norm_chain;
   logic                                norm_last;
   logic [CHAINS-1:0]                   norm_done;
@@ -205,6 +205,7 @@ module beam_refine
 
   logic                                corr_start;
   logic                                corr_chain;
+  logic [CW_COPIES-1:0]                cw_chain;
   logic                                search_start;
   logic                                corr_done;
   logic                                step_done;
@@ -254,6 +255,7 @@ module beam_refine
     .cb_read_addr       (seq_cb_addr),
     .corr_start         (corr_start),
     .corr_chain         (corr_chain),
+    .cw_chain           (cw_chain),
     .search_start       (search_start),
     .corr_done          (corr_done),
     .step_done          (step_done),
@@ -309,7 +311,13 @@ module beam_refine
 
   assign cb_rvalid     = port_read_line[CB_LAT-1];
   assign cb_rdata      = cb_macro_rdata[port_chain_line[CB_LAT-1]];
-  assign codeword_data = cb_macro_rdata[corr_chain];
+
+  // Each slice of the codeword bus has its own copy of the chain select
+  for (genvar k = 0; k < CW_COPIES; k++) begin : g_codeword_slice
+    assign codeword_data[k*CW_SLICE_W +: CW_SLICE_W] =
+      cw_chain[k] ? cb_macro_rdata[1][k*CW_SLICE_W +: CW_SLICE_W]
+                  : cb_macro_rdata[0][k*CW_SLICE_W +: CW_SLICE_W];
+  end
 
   // ---------------------------------------------------------------------------
   // Vector file

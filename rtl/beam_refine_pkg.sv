@@ -88,4 +88,20 @@ package beam_refine_pkg;
   // read request at the codebook wrapper input to data at its output
   localparam int CB_LAT       = 2;
 
+  // ---------------------------------------------------------------------------
+  // Register copies
+  // ---------------------------------------------------------------------------
+
+  // The normalizer's take strobe comes as one register copy per slice of
+  // TAKE_SLICE_W bits of its narrowed lane results (4 lanes x 2 parts x 24
+  // bits) and one more for its control registers, so that no copy drives
+  // more than 24 loads (specification, section 6.5).
+  localparam int TAKE_SLICE_W = 8;
+  localparam int TAKE_COPIES  = LANES * 2 * 24 / TAKE_SLICE_W + 1;
+
+  // The codeword select comes as one register copy per CW_SLICE_W bits of
+  // the codeword bus into the lanes.
+  localparam int CW_SLICE_W   = 8;
+  localparam int CW_COPIES    = 128 / CW_SLICE_W;
+
 endpackage

@@ -530,10 +530,10 @@ module mac_lane #(
   logic        stage4_clear;
   logic        stage4_last;
   logic        stage4_diag;
-  logic [63:0] operand_real;
-  logic [63:0] operand_imag;
-  logic [95:0] digits_real;
-  logic [95:0] digits_imag;
+  logic [63:0] mul0_operand_real;
+  logic [63:0] mul0_operand_imag;
+  logic [95:0] mul0_digits_real;
+  logic [95:0] mul0_digits_imag;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -554,10 +554,10 @@ module mac_lane #(
 
   for (genvar c = 0; c < 4; c++) begin : g_operand
     (* keep *) always_ff @(posedge clk) begin
-      operand_real[16*c +: 8] <= stage3_iter[4*c] ? narrowed_real[7:0] : early_real[7:0];
-      operand_real[16*c + 8 +: 8] <= stage3_iter[4*c + 1] ? narrowed_real[15:8] : early_real[15:8];
-      operand_imag[16*c +: 8] <= stage3_iter[4*c + 2] ? narrowed_imag[7:0] : early_imag[7:0];
-      operand_imag[16*c + 8 +: 8] <= stage3_iter[4*c + 3] ? narrowed_imag[15:8] : early_imag[15:8];
+      mul0_operand_real[16*c +: 8] <= stage3_iter[4*c] ? narrowed_real[7:0] : early_real[7:0];
+      mul0_operand_real[16*c + 8 +: 8] <= stage3_iter[4*c + 1] ? narrowed_real[15:8] : early_real[15:8];
+      mul0_operand_imag[16*c +: 8] <= stage3_iter[4*c + 2] ? narrowed_imag[7:0] : early_imag[7:0];
+      mul0_operand_imag[16*c + 8 +: 8] <= stage3_iter[4*c + 3] ? narrowed_imag[15:8] : early_imag[15:8];
     end
   end
 
@@ -566,8 +566,8 @@ module mac_lane #(
   // subtracts real(A) * imag(B) for A * conj(B), by negating Booth digits.
   for (genvar c = 0; c < 4; c++) begin : g_digits
     (* keep *) always_ff @(posedge clk) begin
-      digits_real[24*c +: 24] <= booth_digits(stage3_bcast[15:0], 1'b0);
-      digits_imag[24*c +: 24] <= booth_digits(stage3_bcast[31:16], (c < 2) ? ~stage3_cov[1] : stage3_cov[1]);
+      mul0_digits_real[24*c +: 24] <= booth_digits(stage3_bcast[15:0], 1'b0);
+      mul0_digits_imag[24*c +: 24] <= booth_digits(stage3_bcast[31:16], (c < 2) ? ~stage3_cov[1] : stage3_cov[1]);
     end
   end
 
@@ -601,8 +601,8 @@ module mac_lane #(
     stage5_last <= stage4_last;
     stage5_diag <= stage4_diag;
     stage5_addr <= bank_raddr;
-    mul1_real_rows <= reduce_rows(partial_products(operand_real[31:0], digits_real[47:0], operand_imag[31:0], digits_imag[47:0]));
-    mul1_imag_rows <= reduce_rows(partial_products(operand_imag[63:32], digits_real[95:48], operand_real[63:32], digits_imag[95:48]));
+    mul1_real_rows <= reduce_rows(partial_products(mul0_operand_real[31:0], mul0_digits_real[47:0], mul0_operand_imag[31:0], mul0_digits_imag[47:0]));
+    mul1_imag_rows <= reduce_rows(partial_products(mul0_operand_imag[63:32], mul0_digits_real[95:48], mul0_operand_real[63:32], mul0_digits_imag[95:48]));
   end
 
   // ---------------------------------------------------------------------------

@@ -9,7 +9,9 @@ module normalizer
   input  logic                           rst,
   input  logic                           check_enable,
 
-  input  logic                           lane_valid,
+  // One copy of the take strobe per TAKE_SLICE_W bits of nar1_t, in the
+  // order of nar1_t's bits, and the last copy for the control registers
+  input  logic [TAKE_COPIES-1:0]         lane_valid,
   input  logic                           lane_chain,
   input  logic                           lane_last,
   input  logic [LANES-1:0][RESULT_W-1:0] lane_data,
@@ -95,7 +97,7 @@ module normalizer
 
   // Each t is held as its sign and u = t ^ sign, so that the squarer starts
   // without an inverter level.
-  logic [LANES-1:0][1:0][T_W-1:0] narrow_t;
+  logic [LANES-1:0][1:0][T_W-1:0] nar1_t;
   logic [LANES-1:0][1:0][T_W-1:0] narrow_next;
   logic [LANES-1:0][1:0][T_W-1:0] narrow_signed;
   logic                           square_run;
@@ -113,21 +115,40 @@ module normalizer
       logic [T_W-1:0] t;
       assign t                   = narrow(lane_data[l][p*ACC_W +: ACC_W]);
       assign narrow_next[l][p]   = t ^ {1'b0, {(T_W-1){t[T_W-1]}}};
-      assign narrow_signed[l][p] = narrow_t[l][p] ^ {1'b0, {(T_W-1){narrow_t[l][p][T_W-1]}}};
+      assign narrow_signed[l][p] = nar1_t[l][p] ^ {1'b0, {(T_W-1){nar1_t[l][p][T_W-1]}}};
     end
   end
 
   // The squarer reads lane 0; the group moves down one lane per element.
-  always_ff @(posedge clk) begin
-    if (lane_valid) begin
-      narrow_t <= narrow_next;
-    end else if (narrow_valid || square_run) begin
-      narrow_t <= narrow_t >> (2 * T_W);
+  // Each slice of nar1_t is taken by its own copy of the strobe.
+  localparam int TAKE_CONTROL = TAKE_COPIES - 1;
+
+  logic                           take;
+  logic [LANES-1:0][1:0][T_W-1:0] narrow_shifted;
+
+  assign take           = lane_valid[TAKE_CONTROL];
+  assign narrow_shifted = nar1_t >> (2 * T_W);
+
+  localparam int TAKE_SLICES = T_W / TAKE_SLICE_W;
+
+  for (genvar l = 0; l < LANES; l++) begin : g_narrow_take
+    for (genvar p = 0; p < 2; p++) begin : g_part
+      for (genvar s = 0; s < TAKE_SLICES; s++) begin : g_slice
+        localparam int K = (2 * l + p) * TAKE_SLICES + s;
+
+        always_ff @(posedge clk) begin
+          if (lane_valid[K]) begin
+            nar1_t[l][p][s*TAKE_SLICE_W +: TAKE_SLICE_W] <= narrow_next[l][p][s*TAKE_SLICE_W +: TAKE_SLICE_W];
+          end else if (narrow_valid || square_run) begin
+            nar1_t[l][p][s*TAKE_SLICE_W +: TAKE_SLICE_W] <= narrow_shifted[l][p][s*TAKE_SLICE_W +: TAKE_SLICE_W];
+          end
+        end
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (lane_valid) begin
+    if (take) begin
       narrow_chain <= lane_chain;
       narrow_last  <= lane_last;
       narrow_group <= group_count[lane_chain];
@@ -139,9 +160,9 @@ module normalizer
       narrow_valid <= 1'b0;
       group_count  <= '0;
     end else begin
-      narrow_valid <= lane_valid;
+      narrow_valid <= take;
       for (int c = 0; c < CHAINS; c++) begin
-        if (lane_valid && lane_chain == 1'(c)) begin
+        if (take && lane_chain == 1'(c)) begin
           group_count[c] <= lane_last ? 2'd0 : group_count[c] + 2'd1;
         end
       end
@@ -193,8 +214,8 @@ module normalizer
     logic [T_W-2:0] u;
     logic           sign;
 
-    assign u    = narrow_t[0][p][T_W-2:0];
-    assign sign = narrow_t[0][p][T_W-1];
+    assign u    = nar1_t[0][p][T_W-2:0];
+    assign sign = nar1_t[0][p][T_W-1];
 
     for (genvar i = 0; i < T_W - 1; i++) begin : g_row
       assign square_rows[2*i+p] = ((SUM_W'(u & {(T_W-1){u[i]}}) >> (i + 1)) << (2 * i + 2)) | (SUM_W'(u[i]) << (2 * i));
@@ -660,11 +681,11 @@ module normalizer
   logic                                  read_valid;
   logic                                  read_last;
   logic [2:0]                            read_index;
-  logic [3:0][T_W-1:0]                   read_t;
+  logic [3:0][T_W-1:0]                   scr1_t;
   logic                                  scale_valid;
   logic                                  scale_last;
   logic [2:0]                            scale_index;
-  logic [3:0][SCALED_W-1:0]              scale_t;
+  logic [3:0][SCALED_W-1:0]              shf1_t;
   logic [3:0][ROOT_W-1:0]                scale_root;
 
   always_ff @(posedge clk) begin
@@ -698,7 +719,7 @@ module normalizer
   assign scale_read  = scale_store[4*T_W*scale_pair +: 4*T_W];
 
   always_ff @(posedge clk) begin
-    read_t     <= scale_read;
+    scr1_t     <= scale_read;
     read_index <= scale_pair;
     read_last  <= scale_pair == 3'd7;
   end
@@ -707,7 +728,7 @@ module normalizer
   // scaling runs.
   for (genvar m = 0; m < 4; m++) begin : g_scale_read
     always_ff @(posedge clk) begin
-      scale_t[m]    <= {{(SCALED_W-T_W){read_t[m][T_W-1]}}, read_t[m]} << rsq1_shift;
+      shf1_t[m]    <= {{(SCALED_W-T_W){scr1_t[m][T_W-1]}}, scr1_t[m]} << rsq1_shift;
       scale_root[m] <= rsq3_root;
     end
   end
@@ -735,7 +756,7 @@ module normalizer
     logic [SCALE_ROWS-1:0][PRODUCT_W-1:0]                 rows;
     logic [SCALE_LEVELS:0][SCALE_ROWS-1:0][PRODUCT_W-1:0] tree;
 
-    assign t = scale_t[m];
+    assign t = shf1_t[m];
 
     for (genvar j = 0; j < ROOT_W; j++) begin : g_row
       assign rows[j] = PRODUCT_W'({~(scale_root[m][j] & t[SCALED_W-1]), t[SCALED_W-2:0] & {(SCALED_W-1){scale_root[m][j]}}}) << j;
@@ -854,8 +875,12 @@ module normalizer
   // included, is undefined, so the checks also wait for the reset pin to be
   // released.
   always_ff @(posedge clk) begin
-    if (!rst && check_enable && lane_valid) begin
+    if (!rst && check_enable && take) begin
       assert (!narrow_valid && !square_run);
+    end
+    // The copies of the take strobe agree in every cycle
+    if (!rst && check_enable) begin
+      assert (lane_valid == '0 || lane_valid == '1);
     end
     if (!rst && check_enable && nrm1_final) begin
       assert (!rsq_busy && !scale_run && !read_valid && !scale_valid && !scl1_valid);

@@ -32,8 +32,9 @@ module sequencer
   output logic                                vf_init_chain,
   output logic [ELEM_W-1:0]                   vf_init_index,
 
-  // Normalizer
-  output logic                                norm_take,
+  // Normalizer, with one copy of the take strobe per slice of its
+  // narrowed results
+  output logic [TAKE_COPIES-1:0]              norm_take,
   output logic                                norm_chain,
   output logic                                norm_last,
   input  logic [CHAINS-1:0]                   norm_done,
@@ -61,6 +62,7 @@ module sequencer
   // Quantizer
   output logic                                corr_start,
   output logic                                corr_chain,
+  output logic [CW_COPIES-1:0]                cw_chain,
   output logic                                search_start,
   input  logic                                corr_done,
   input  logic                                step_done,
@@ -208,16 +210,40 @@ module sequencer
   logic [3:0]  corr_slot;
   logic [3:0]  corr_swap_slot;
   logic [9:0]  read_slot;
+  logic        corr_active;
 
   assign acc_advance    = (phase == PHASE_ACCUMULATE) & (issued_count != set_count)
                         & ((position != 7'd0) | buffer_ready);
   assign iter_go        = (phase == PHASE_ITERATE) & ((position != 7'd0) | vector_ready[chain]);
   assign corr_slot      = 4'(corr_time - 11'(CORR_ISSUE_OFFSET));
   assign corr_swap_slot = 4'(corr_time - 11'(CORR_ISSUE_OFFSET - 1));
-  assign corr_issue     = (phase == PHASE_CORRELATE) & (corr_time >= 11'(CORR_ISSUE_OFFSET))
+  assign corr_issue     = corr_active & (corr_time >= 11'(CORR_ISSUE_OFFSET))
                         & (corr_time < 11'(CORR_ISSUE_OFFSET + 1024));
   assign read_slot      = corr_time[9:0];
-  assign corr_read      = (phase == PHASE_CORRELATE) & (corr_time < 11'd1024) & (read_slot[1:0] == 2'd0);
+  assign corr_read      = corr_active & (corr_time < 11'd1024) & (read_slot[1:0] == 2'd0);
+
+  // The search phase is selected by a one-hot copy of the element bits of
+  // position, decoded from its next value, so that no register of the
+  // select drives more than 24 loads.
+  logic [6:0]         position_next;
+  logic [PHASE_W-1:0] search_element_phase;
+  (* keep *) logic [15:0] search_element;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      search_element <= 16'd1;
+    end else begin
+      search_element <= 16'd1 << position_next[4:1];
+    end
+  end
+
+  always_comb begin
+    search_element_phase = '0;
+    for (int e = 0; e < 16; e++) begin
+      search_element_phase = search_element_phase
+                           | (search_element[e] ? search_phase[PHASE_W*e +: PHASE_W] : '0);
+    end
+  end
 
   always_comb begin
     issue_next = '0;
@@ -256,7 +282,7 @@ module sequencer
         issue_next.column = position[4:1];
         issue_next.clear  = 1'b1;
         issue_next.last   = 1'b1;
-        issue_next.phase  = search_phase[PHASE_W*position[4:1] +: PHASE_W];
+        issue_next.phase  = search_element_phase;
       end
       default: begin
         issue_next = '0;
@@ -424,19 +450,35 @@ module sequencer
   // Lane results of iteration row groups, with their chain and last group
   logic [TAG_DELAY-1:0] tag_line;
   logic [TAG_DELAY-1:0] last_line;
-  logic [TAG_DELAY-1:0] take_line;
+  logic [TAG_DELAY-2:0] take_line;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       take_line <= '0;
     end else begin
-      take_line <= {take_line[TAG_DELAY-2:0], issue.valid & (issue.mode == MODE_ITER) & issue.last};
+      take_line <= {take_line[TAG_DELAY-3:0], issue.valid & (issue.mode == MODE_ITER) & issue.last};
     end
     tag_line  <= {tag_line[TAG_DELAY-2:0], issue.chain};
     last_line <= {last_line[TAG_DELAY-2:0], &issue.group};
   end
 
-  assign norm_take  = take_line[TAG_DELAY-1];
+  // The last stage of the take line is one register copy per slice of the
+  // normalizer's narrowed results, each made from the stage before, so the
+  // strobe keeps its cycle and no copy drives more than 24 loads.
+  for (genvar k = 0; k < TAKE_COPIES; k++) begin : g_take_copy
+    (* keep *) logic copy_take;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        copy_take <= 1'b0;
+      end else begin
+        copy_take <= take_line[TAG_DELAY-2];
+      end
+    end
+
+    assign norm_take[k] = copy_take;
+  end
+
   assign norm_chain = tag_line[TAG_DELAY-1];
   assign norm_last  = last_line[TAG_DELAY-1];
 
@@ -449,8 +491,8 @@ module sequencer
   logic                 diag_any;
   logic [COV_W-1:0]     diag_value;
   logic [4:0]           diag_event;
-  logic [COV_W-1:0]     largest [CHAINS];
-  logic [ELEM_W-1:0]    largest_index [CHAINS];
+  logic [CHAINS-1:0][COV_W-1:0]  largest;
+  logic [CHAINS-1:0][ELEM_W-1:0] largest_index;
   logic [COV_W-1:0]     diag_select;
 
   always_comb begin
@@ -473,28 +515,62 @@ module sequencer
     diag_value <= diag_select;
   end
 
+  logic [4:0] diag_event_next;
+
+  always_comb begin
+    diag_event_next = diag_event;
+    if (set_start) begin
+      diag_event_next = '0;
+    end else if (diag_any) begin
+      diag_event_next = diag_event + 5'd1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       diag_event <= '0;
       diag_count <= '0;
     end else begin
+      diag_event <= diag_event_next;
       if (set_start) begin
         diag_count <= '0;
-        diag_event <= '0;
       end else if (diag_any & (diag_event == 5'd31)) begin
         diag_count <= diag_count + 7'd1;
-      end
-      if (diag_any & ~set_start) begin
-        diag_event <= diag_event + 5'd1;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (diag_any) begin
-      if ((diag_event[3:0] == 4'd0) | (diag_value > largest[diag_event[4]])) begin
-        largest[diag_event[4]]       <= diag_value;
-        largest_index[diag_event[4]] <= diag_event[3:0];
+  // The comparison reads the largest value of the event's chain through
+  // copies of the event's chain bit, made from its next value, one per
+  // LARGEST_SLICE_W bits, so that no copy drives more than 24 loads.
+  localparam int LARGEST_SLICE_W = 8;
+  localparam int LARGEST_COPIES  = COV_W / LARGEST_SLICE_W;
+
+  logic [COV_W-1:0] largest_current;
+
+  for (genvar k = 0; k < LARGEST_COPIES; k++) begin : g_largest_copy
+    (* keep *) logic copy_chain;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        copy_chain <= 1'b0;
+      end else begin
+        copy_chain <= diag_event_next[4];
+      end
+    end
+
+    assign largest_current[k*LARGEST_SLICE_W +: LARGEST_SLICE_W] =
+      copy_chain ? largest[1][k*LARGEST_SLICE_W +: LARGEST_SLICE_W]
+                 : largest[0][k*LARGEST_SLICE_W +: LARGEST_SLICE_W];
+  end
+
+  for (genvar c = 0; c < CHAINS; c++) begin : g_largest
+    always_ff @(posedge clk) begin
+      if (diag_any && diag_event[4] == 1'(c)) begin
+        if ((diag_event[3:0] == 4'd0) | (diag_value > largest_current)) begin
+          largest[c]       <= diag_value;
+          largest_index[c] <= diag_event[3:0];
+        end
       end
     end
   end
@@ -528,6 +604,105 @@ module sequencer
   // Phase control
   // ---------------------------------------------------------------------------
 
+  // position is written from its next value, which the copies of its
+  // element bits for the search phase select also take.
+
+  always_comb begin
+    position_next = position;
+    case (phase)
+      PHASE_IDLE: begin
+        position_next = '0;
+      end
+      PHASE_ACCUMULATE: begin
+        if (acc_advance) begin
+          position_next = position + 7'd1;
+        end
+      end
+      PHASE_START: begin
+        if (start_step) begin
+          position_next = '0;
+        end
+      end
+      PHASE_ITERATE: begin
+        if (iter_go) begin
+          position_next = (position == 7'd63) ? 7'd0 : position + 7'd1;
+        end
+      end
+      PHASE_CORR_WAIT: begin
+        if (corr_done) begin
+          position_next = '0;
+        end
+      end
+      PHASE_SEARCH: begin
+        position_next = position + 7'd1;
+      end
+      PHASE_STEP_WAIT: begin
+        position_next = '0;
+      end
+      default: begin
+        position_next = position;
+      end
+    endcase
+  end
+
+  // corr_active is 1 exactly while phase is PHASE_CORRELATE. It is a
+  // register of its own, set and cleared on the transitions of phase, so
+  // that the codebook reads and issues do not load the phase register.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      corr_active <= 1'b0;
+    end else if ((phase == PHASE_DRAIN && (&vector_ready))
+                 || (phase == PHASE_STEP_WAIT && step_done && !search_more && !chain)) begin
+      corr_active <= 1'b1;
+    end else if (phase == PHASE_CORRELATE && corr_time == 11'(CORR_CYCLES - 1)) begin
+      corr_active <= 1'b0;
+    end
+  end
+
+  // The copy agrees with phase in every cycle out of reset
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (corr_active == (phase == PHASE_CORRELATE));
+    end
+  end
+
+  // corr_chain names the chain being correlated. cw_chain holds copies of
+  // it, made from the same next value, one per slice of the codeword bus
+  // that it selects for the lanes, so that no copy drives more than 24
+  // loads.
+  logic corr_chain_next;
+
+  always_comb begin
+    corr_chain_next = corr_chain;
+    if (phase == PHASE_DRAIN && (&vector_ready)) begin
+      corr_chain_next = 1'b0;
+    end else if (phase == PHASE_STEP_WAIT && step_done && !search_more && !chain) begin
+      corr_chain_next = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      corr_chain <= 1'b0;
+    end else begin
+      corr_chain <= corr_chain_next;
+    end
+  end
+
+  for (genvar k = 0; k < CW_COPIES; k++) begin : g_cw_copy
+    (* keep *) logic copy_chain;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        copy_chain <= 1'b0;
+      end else begin
+        copy_chain <= corr_chain_next;
+      end
+    end
+
+    assign cw_chain[k] = copy_chain;
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       phase         <= PHASE_IDLE;
@@ -541,12 +716,12 @@ module sequencer
       vf_init_chain <= 1'b0;
       vf_init_index <= '0;
       corr_start    <= 1'b0;
-      corr_chain    <= 1'b0;
       search_start  <= 1'b0;
       start_step    <= 1'b0;
     end else begin
       vf_init      <= 1'b0;
       corr_start   <= 1'b0;
+      position     <= position_next;
       search_start <= 1'b0;
 
       for (int c = 0; c < CHAINS; c++) begin
@@ -555,10 +730,14 @@ module sequencer
         end
       end
 
+      // corr_active stands for phase == PHASE_CORRELATE here
+      if (corr_active) begin
+        corr_time <= corr_time + 11'd1;
+      end
+
       case (phase)
         PHASE_IDLE: begin
           issued_count <= '0;
-          position     <= '0;
           if (set_start) begin
             phase <= PHASE_ACCUMULATE;
           end
@@ -566,7 +745,6 @@ module sequencer
 
         PHASE_ACCUMULATE: begin
           if (acc_advance) begin
-            position <= position + 7'd1;
             if (position == 7'd127) begin
               issued_count <= issued_count + 7'd1;
             end
@@ -592,7 +770,6 @@ module sequencer
             phase        <= PHASE_ITERATE;
             chain        <= 1'b0;
             iteration    <= '0;
-            position     <= '0;
             vector_ready <= '1;
           end
         end
@@ -601,12 +778,10 @@ module sequencer
         // normalized vector.
         PHASE_ITERATE: begin
           if (iter_go) begin
-            position <= position + 7'd1;
             if (position == 7'd0) begin
               vector_ready[chain] <= 1'b0;
             end
             if (position == 7'd63) begin
-              position <= '0;
               chain    <= ~chain;
               if (chain) begin
                 iteration <= iteration + 5'd1;
@@ -624,12 +799,10 @@ module sequencer
             chain      <= 1'b0;
             corr_time  <= '0;
             corr_start <= 1'b1;
-            corr_chain <= 1'b0;
           end
         end
 
         PHASE_CORRELATE: begin
-          corr_time <= corr_time + 11'd1;
           if (corr_time == 11'(CORR_CYCLES - 1)) begin
             phase <= PHASE_CORR_WAIT;
           end
@@ -638,7 +811,6 @@ module sequencer
         PHASE_CORR_WAIT: begin
           if (corr_done) begin
             phase        <= PHASE_SEARCH;
-            position     <= '0;
             search_start <= 1'b1;
           end
         end
@@ -646,14 +818,12 @@ module sequencer
         // One element every other cycle, the rate of the quantizer's single
         // magnitude unit
         PHASE_SEARCH: begin
-          position <= position + 7'd1;
           if (position == 7'd30) begin
             phase <= PHASE_STEP_WAIT;
           end
         end
 
         PHASE_STEP_WAIT: begin
-          position <= '0;
           if (step_done & search_more) begin
             phase <= PHASE_SEARCH;
           end else if (step_done & ~chain) begin
@@ -661,7 +831,6 @@ module sequencer
             chain      <= 1'b1;
             corr_time  <= '0;
             corr_start <= 1'b1;
-            corr_chain <= 1'b1;
           end else if (step_done) begin
             phase <= PHASE_CLOSE;
           end
