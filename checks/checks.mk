@@ -13,8 +13,8 @@ CHECK_RTL      = rtl/beam_refine_pkg.sv $(filter-out rtl/beam_refine_pkg.sv,$(so
 CHECK_MODELS   = $(sort $(wildcard tb/models/*.sv))
 KIT_SEQ_MODEL  = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
-# The ECO database when there is one, else the routed one, else the placed one
-CHECK_DB      ?= $(firstword $(wildcard $(ECO_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.odb) $(FLOW_RESULTS)/3_place.odb)
+# The routed database, else the placed one
+CHECK_DB      ?= $(firstword $(wildcard $(FLOW_RESULTS)/6_final.odb) $(FLOW_RESULTS)/3_place.odb)
 CHECK_NETLIST ?= $(CHECKS_BUILD)/$(basename $(notdir $(CHECK_DB))).v
 
 .PHONY: checks check-iteration-latency check-xprop check-stage-slack check-fanout check-vt-mix check-scan-shift
