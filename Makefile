@@ -5,7 +5,6 @@
 PYTHON       ?= python3
 SIGNOFF      ?= signoff
 SIGNOFF_CFG   = signoff/beam_refine.toml
-SIGNOFF_ECO_CFG = signoff/beam_refine_eco.toml
 SIGNOFF_OUT  ?= build/signoff
 THREADS      ?= 8
 
@@ -14,7 +13,7 @@ include flow/flow.mk
 include checks/checks.mk
 include formal/formal.mk
 
-.PHONY: test ci ci-rtl ci-layout ci-branch-rtl ci-branch-layout function eco-function flow-ci early cases model-check docs signoff signoff-base signoff-eco clock-latency worst-paths picture picture-eco
+.PHONY: test ci ci-rtl ci-layout ci-branch-rtl ci-branch-layout function flow-ci early cases model-check docs signoff clock-latency worst-paths picture
 
 # -----------------------------------------------------------------------------
 # Continuous integration
@@ -66,17 +65,12 @@ $(addprefix ci-branch-,$(CI_BRANCHES)): ci-branch-%:
 	echo "ci: $* branch $$result after $$(( $$(date +%s) - start )) s" | tee $(CI_LOGS)/$*.result; \
 	test $$result = passed
 
-ci-rtl: model-check function eco-function check-iteration-latency check-xprop
+ci-rtl: model-check function check-iteration-latency check-xprop
 
 ci-layout: flow-ci early check-floorplan
 
 function:
 	$(SIGNOFF) run $(SIGNOFF_CFG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
-
-# The release 1.2 patch applied to a copy, and the patched bench on the
-# patched RTL
-eco-function: eco-source
-	$(SIGNOFF) run $(SIGNOFF_ECO_CFG) -j $(THREADS) --only design,bench --out $(SIGNOFF_OUT)/eco_function
 
 flow-ci: $(PLACE_TARGET)
 
@@ -107,29 +101,16 @@ docs:
 # Sign-off
 # -----------------------------------------------------------------------------
 
-# make signoff builds release 1.1's routed database, applies the release 1.2
-# ECO to it and judges the ECO's layout with its own configuration. The own
-# checks then run on the ECO's database and the patched RTL, even when the
-# sign-off run fails, so that one call reports every miss.
-# SIGNOFF_FLAGS=--record renews the rows of the run's level in
-# runs/signoff.csv (beam_refine-eco here, beam_refine for signoff-base).
+# make signoff builds the routed database and judges it. The own checks run
+# even when the sign-off run fails, so that one call reports every miss.
+# SIGNOFF_FLAGS=--record renews the block's rows in runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-ECO_RTL        = $(ECO_COPY)/rtl/beam_refine_pkg.sv $(filter-out %/beam_refine_pkg.sv,$(sort $(wildcard $(ECO_COPY)/rtl/*.sv)))
 
 signoff: final
-	$(MAKE) --no-print-directory eco
 	status=0; \
-	$(SIGNOFF) run $(SIGNOFF_ECO_CFG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/eco || status=1; \
-	$(MAKE) checks check-routed formal CHECK_RTL="$(ECO_RTL)" || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CFG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) checks check-routed formal || status=1; \
 	exit $$status
-
-# Release 1.1's own sign-off run, on the flow's routed database
-signoff-base: final
-	$(SIGNOFF) run $(SIGNOFF_CFG) -j $(THREADS) $(SIGNOFF_FLAGS)
-
-# The ECO's sign-off run alone, on the layout that make eco wrote
-signoff-eco:
-	$(SIGNOFF) run $(SIGNOFF_ECO_CFG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/eco
 
 # -----------------------------------------------------------------------------
 # Clock insertion delay
@@ -173,7 +154,7 @@ worst-paths:
 # -----------------------------------------------------------------------------
 
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
-PICTURE_DB     ?= $(firstword $(wildcard $(ECO_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.odb) $(FLOW_RESULTS)/3_place.odb)
+PICTURE_DB     ?= $(firstword $(wildcard $(FLOW_RESULTS)/6_final.odb) $(FLOW_RESULTS)/3_place.odb)
 PICTURE_LEFS    = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/, \
                   asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef \
                   fakeregfile_128x64.lef fakeram_256x128.lef)
@@ -182,11 +163,3 @@ picture: $(PICTURE_DB)
 	mkdir -p build/picture
 	PICTURE_DB=$< PICTURE_DEF=build/picture/layout.def $(OPENROAD) -no_init -exit flow/write_def.tcl
 	$(KLAYOUT_PYTHON) flow/layout_picture.py build/picture/layout.def build/picture/layout.png $(PICTURE_LEFS)
-
-# The ECO's added cells marked on its layout
-picture-eco: $(ECO_RESULTS)/6_final.odb
-	mkdir -p build/picture
-	PICTURE_DB=$< PICTURE_DEF=build/picture/eco.def $(OPENROAD) -no_init -exit flow/write_def.tcl
-	awk '$$1 == "added" {print $$2}' $(ECO_REPORTS)/eco_changes.txt > build/picture/eco_added.txt
-	PICTURE_MARK=build/picture/eco_added.txt \
-	  $(KLAYOUT_PYTHON) flow/layout_picture.py build/picture/eco.def build/picture/eco.png $(PICTURE_LEFS)

@@ -17,7 +17,7 @@ FLOW_RESULTS   = $(FLOW_WORK)/results/asap7/beam_refine/base
 ORFS           = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
                  WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
-.PHONY: synth floorplan place global-place cts route final eco views views-write views-abstract views-check check-floorplan check-routed flow-clean
+.PHONY: synth floorplan place global-place cts route final views views-write views-abstract views-check check-floorplan check-routed flow-clean
 
 # Stages whose input files changed in content are removed first; the rest are
 # kept whatever their dates.
@@ -61,9 +61,8 @@ route: cts
 final: route
 	$(ORFS) finish
 
-# Hand-off views of the routed block (the ECO's when there is one), from the
-# layout and parasitics of its sign-off run, after make signoff (or make
-# signoff-eco), and the flow's GDS. The sign-off run's copy of the database
+# Hand-off views of the routed block, from the layout and parasitics of its
+# sign-off run, after make signoff, and the flow's GDS. The sign-off run's copy of the database
 # is read because the parasitics were extracted from it: it writes the
 # slashes that the tree builder escapes in its names without the escape, and
 # with the flow's database and the SPEF's own divider 288 pins of the gated
@@ -78,10 +77,10 @@ final: route
 SIGNOFF_OUT      ?= build/signoff
 STA              ?= sta
 VIEWS             = $(FLOW_WORK)/views
-VIEWS_SIGNOFF    ?= $(if $(wildcard $(ECO_RESULTS)/6_final.odb),$(SIGNOFF_OUT)/eco,$(SIGNOFF_OUT)/beam_refine)
+VIEWS_SIGNOFF    ?= $(SIGNOFF_OUT)/beam_refine
 VIEWS_FROM       ?= $(VIEWS_SIGNOFF)/layout/final.odb
 VIEWS_PARASITICS ?= $(VIEWS_SIGNOFF)/parasitics
-VIEWS_GDS        ?= $(firstword $(wildcard $(ECO_RESULTS)/6_final.gds) $(FLOW_RESULTS)/6_final.gds)
+VIEWS_GDS        ?= $(FLOW_RESULTS)/6_final.gds
 VIEWS_CORNERS     = SS FF
 VIEWS_SDC         = $(abspath constraints/beam_refine_func.sdc)
 VIEWS_OPENROAD    = $(OPENROAD) -no_init -threads $(NUM_CORES) -exit
@@ -169,82 +168,8 @@ views-check-fanout:
 	@grep -v -E '^(OpenROAD|Features|This program|Components|\[)' $(VIEWS)/logs/fanout.log > $(VIEWS)/fanout.rpt
 	@cat $(VIEWS)/logs/fanout_loads.txt >> $(VIEWS)/fanout.rpt 2>/dev/null || true
 
-# -----------------------------------------------------------------------------
-# Release 1.2 ECO
-# -----------------------------------------------------------------------------
-
-# The patches in eco/ change a copy of the project in build/eco/src, whose
-# model writes the cases again and whose RTL is synthesized with the flow's
-# settings. That netlist is the reference of the equivalence check, and the
-# changed registers' cones are taken from it into a copy of the routed
-# database. The ECO reads the parasitics that sign-off extracts from that
-# database, in a run of the extraction alone, which is redone when the
-# database's content changes.
-ECO_PATCHES       = $(sort $(wildcard eco/*.patch))
-ECO_COPY          = build/eco/src
-ECO_DESIGN        = build/eco/design.json
-ECO_SYNTH         = $(abspath build/eco/flow)
-ECO_NETLIST       = $(ECO_SYNTH)/results/asap7/beam_refine/base/1_2_yosys.v
-ECO_PATCH         = build/eco/patch.tcl
-ECO_RESULTS       = $(FLOW_WORK)/results/asap7/beam_refine/eco
-ECO_LOGS          = $(FLOW_WORK)/logs/asap7/beam_refine/eco
-ECO_REPORTS       = $(FLOW_WORK)/reports/asap7/beam_refine/eco
-ECO_EXTRACT_OUT   = $(SIGNOFF_OUT)/base_parasitics
-ECO_SPEF_DIR      = $(ECO_EXTRACT_OUT)/parasitics
-ECO_LEFS          = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_L_1x_220121a.lef \
-                    asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef fakeregfile_128x64.lef)
-ECO_LIBERTY       = $(wildcard $(foreach group,AO OA INVBUF SIMPLE,$(foreach flavour,LVT SLVT,\
-                    $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(flavour)_TT_nldm_2*.lib.gz))) \
-                    $(foreach flavour,LVT SLVT,$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_$(flavour)_TT_nldm_220123.lib)
-
-# Repair works on touched paths only: the margins lie below the slack that
-# the untouched paths keep in release 1.1 (R6: +8.5 ps setup at SS, +8.0 ps
-# hold at FF), and above the targets of release 1.2 (+7.3 and +5.8 ps).
-ECO_SETUP_MARGIN ?= 7.5
-ECO_HOLD_MARGIN  ?= 7
-ECO_FILL_CELLS    = $(foreach flavour,L SL,$(addsuffix _ASAP7_75t_$(flavour),FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10))
-
 $(FLOW_RESULTS)/6_final.odb:
 	$(MAKE) final
-
-.PHONY: eco-source eco-synth eco-patch
-
-eco-source:
-	$(PYTHON) flow/eco_source.py --copy $(ECO_COPY) --design $(ECO_DESIGN) $(ECO_PATCHES)
-
-eco-synth: eco-source
-	$(MAKE) -C $(ECO_COPY) --no-print-directory synth FLOW_BUILD=$(ECO_SYNTH) NUM_CORES=$(NUM_CORES) FLOW_HOME=$(FLOW_HOME)
-
-eco-patch: eco-synth $(FLOW_RESULTS)/6_final.odb
-	$(PYTHON) flow/eco_patch.py --base $(FLOW_RESULTS)/1_2_yosys.v --patched $(ECO_NETLIST) \
-	  --lef $(ECO_LEFS) --liberty $(ECO_LIBERTY) --work build/eco/cones --out $(ECO_PATCH) > build/eco/patch.log 2>&1 \
-	  || (tail -20 build/eco/patch.log; exit 1)
-	grep -v "^eco_patch: \(new\|reads\|changed\) " build/eco/patch.log
-
-.PHONY: eco-parasitics
-
-eco-parasitics: $(FLOW_RESULTS)/6_final.odb
-	@sum=$$(sha256sum < $(FLOW_RESULTS)/6_final.odb); \
-	if [ "$$sum" = "$$(cat $(ECO_EXTRACT_OUT)/database.sha256 2>/dev/null)" ] && [ -e $(ECO_SPEF_DIR)/SS.spef ] \
-	   && [ -e $(ECO_SPEF_DIR)/FF.spef ]; then \
-	  echo "eco-parasitics: kept, the routed database is unchanged"; \
-	else \
-	  $(SIGNOFF) run $(SIGNOFF_CFG) -j $(THREADS) --only parasitics --out $(ECO_EXTRACT_OUT) || exit 1; \
-	  echo "$$sum" > $(ECO_EXTRACT_OUT)/database.sha256; \
-	fi
-
-eco: eco-patch eco-parasitics
-	rm -rf $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS)
-	mkdir -p $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS)
-	ECO_IN=$(FLOW_RESULTS)/6_final.odb ECO_PATCH=$(abspath $(ECO_PATCH)) ECO_OUT=$(ECO_RESULTS)/6_1_fill.odb \
-	  ECO_SPEF_DIR=$(abspath $(ECO_SPEF_DIR)) ECO_SDC=$(abspath constraints/beam_refine_func.sdc) ECO_DONT_USE="$(FLOW_DONT_USE)" \
-	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-	  ECO_FILL_CELLS="$(ECO_FILL_CELLS)" ECO_THREADS=$(NUM_CORES) ECO_REPORT_DIR=$(ECO_REPORTS) FLOW_HOME=$(FLOW_HOME) \
-	  $(OPENROAD) -no_init -exit flow/eco.tcl > $(ECO_LOGS)/6_0_eco.log 2>&1 \
-	  || (tail -30 $(ECO_LOGS)/6_0_eco.log; exit 1)
-	grep "FLW-09[4-6]" $(ECO_LOGS)/6_0_eco.log
-	cp $(FLOW_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
-	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
 check-floorplan: $(PLACE_TARGET)
 	$(OPENROAD) -python -exit flow/check_floorplan.py --floorplan $(FLOW_RESULTS)/2_floorplan.odb \
@@ -253,10 +178,9 @@ check-floorplan: $(PLACE_TARGET)
 flow-clean:
 	rm -rf $(FLOW_WORK)
 
-# The same targets on the routed block (the ECO's when there is one), with
-# the M7 stripes free of wires and the scan chains traced as reordered by the
-# tree stage
+# The same targets on the routed block, with the M7 stripes free of wires and
+# the scan chains traced as reordered by the tree stage
 check-routed:
 	$(OPENROAD) -python -exit flow/check_floorplan.py --floorplan $(FLOW_RESULTS)/2_floorplan.odb \
 	  --placed $(FLOW_RESULTS)/3_place.odb --summary $(FLOW_WORK)/floorplan/floorplan.json --config $(FLOW_CONFIG) \
-	  --routed $(firstword $(wildcard $(ECO_RESULTS)/6_final.odb) $(FLOW_RESULTS)/6_final.odb)
+	  --routed $(FLOW_RESULTS)/6_final.odb
