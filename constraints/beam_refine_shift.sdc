@@ -10,7 +10,9 @@ source /opt/signoff/sdc.tcl
 # -----------------------------------------------------------------------------
 
 # The tester drives both clock pins with one 100 MHz shift clock, so the two
-# domains are timed as one and no path between them is cut.
+# domains are timed together. Paths between them keep their setup check;
+# their hold checks, and those from both reset pins, are cut at the end of
+# this file.
 create_clock -name clk     -period 10000 [get_ports clk]
 create_clock -name cfg_clk -period 10000 [get_ports cfg_clk]
 

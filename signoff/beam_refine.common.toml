@@ -67,8 +67,10 @@ from   = ["rst_n", "cfg_rst_n"]
 modes  = ["func"]
 reason = "each reset pin enters its own domain through a two-stage synchronizer, and no register has an asynchronous reset"
 
-# In shift, test_mode passes the reset pins around their synchronizers. The
-# crossing search does not cover that mode, so it has no entry here.
+# The crossing search runs in each mode with its case analysis. In shift,
+# scan_en selects the scan input of every flop, so neither reset pin nor any
+# functional crossing reaches a selected data input, and the search finds
+# nothing more to list in that mode.
 
 [[crossing]]
 scheme = "synchroniser"
