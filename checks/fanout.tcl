@@ -297,6 +297,7 @@ puts "Registers that reach a lane input, outside the lanes:"
 foreach name [lsort [dict keys $to_lane]] {
   puts "  $name"
 }
+puts "Register outputs over $load_limit loads: [llength $over]"
 foreach entry [lrange [lsort -integer -decreasing -index 0 $over] 0 29] {
   puts [format "  %4d loads  %s (%s)" {*}$entry]
 }

@@ -96,7 +96,7 @@ package beam_refine_pkg;
   // TAKE_SLICE_W bits of its narrowed lane results (4 lanes x 2 parts x 24
   // bits) and one more for its control registers, so that no copy drives
   // more than 24 loads (specification, section 6.5).
-  localparam int TAKE_SLICE_W = 8;
+  localparam int TAKE_SLICE_W = 6;
   localparam int TAKE_COPIES  = LANES * 2 * 24 / TAKE_SLICE_W + 1;
 
   // The codeword select comes as one register copy per CW_SLICE_W bits of
