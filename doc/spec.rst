@@ -1155,18 +1155,63 @@ Fanout rule
 
 After routing, no register that feeds the lane operands or the sequencer's
 enables may drive more than 24 loads. Loads are counted through buffers and
-inverters to the first logic gate or flop. Each lane therefore has its own
-registered copy of the broadcast vector element, the local-search phase, the
-shift amount, the mode selects and every sequencer enable. Where one copy per
-lane would still exceed 24 loads, the register is split further. The shift
-amount, for example, reaches 64 sinks in a lane and needs at least three
-copies there. Synthesis keeps all copies and does not merge them.
+inverters to the first logic gate or flop. The own check fanout judges three
+sets of registers:
+
+- the lane registers on the operand path (input, select, shift-amount,
+  operand, digit and accumulate-control registers)
+- every register of the sequencer, which includes every one that drives an
+  enable or a select, wherever its loads are
+- every register outside the lanes whose output reaches an input of a lane
+  through logic alone, found by tracing back from the nets that enter the
+  lanes
+
+The lanes' clock and reset inputs are neither operands nor enables. The
+per-lane reset copies are reported with their loads and not judged.
+
+Each lane therefore has its own registered copy of the broadcast vector
+element, the local-search phase, the shift amount, the mode selects and every
+sequencer enable. Where one copy per lane would still exceed 24 loads, the
+register is split further. The shift amount, for example, reaches 64 sinks
+in a lane and needs at least three copies there. Selects that serve many
+bits are copied per slice of the bits they select, each copy made from the
+stage before so that it keeps the cycle of the register it replaces:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Register
+     - Copies
+     - Each copy selects or enables
+   * - Normalizer take strobe
+     - 33
+     - 6 bits of the narrowed lane results, or the normalizer's control
+       registers (one copy)
+   * - Codeword chain select
+     - 16
+     - 8 bits of the codeword bus into the lanes
+   * - Search element
+     - 16 (one-hot)
+     - the phase of one element of the local search
+   * - Chain of a diagonal value
+     - 4
+     - 8 bits of the largest value it is compared with
+   * - Correlation phase
+     - 1
+     - the codebook reads, issues and correlation counter, apart from the
+       phase register
+
+Synthesis keeps all copies and does not merge them. The vector file's select
+registers feed its per-lane copy registers rather than the lanes, so they are
+in none of the three sets and their loads are not judged.
 
 Stage balance
 -------------
 
-The registers of the multiply, accumulate, sum-of-squares, reciprocal square
-root and scaling pipelines carry their stage in their names. The stages are
+The register ranks of the multiply, accumulate, sum-of-squares, reciprocal
+square root and scaling pipelines carry their stage in their names. Control
+registers that move with a rank's data belong to its stage. The stages are
 listed below.
 
 .. list-table::
@@ -1175,12 +1220,20 @@ listed below.
 
    * - Prefix
      - Stage
+   * - ``mul0_``
+     - Lane operands, narrowed bank words or phase weights, and Booth digits
+       (with ``stage4_``)
    * - ``mul1_``
-     - Lane multiplier, Booth rows and carry-save reduction
+     - Lane multiplier, Booth rows and carry-save reduction (with
+       ``stage5_``)
    * - ``mul2_``
-     - Lane multiplier, final adder
+     - Lane multiplier, final adder (with ``stage6_``)
    * - ``acc1_``
-     - Lane accumulator, the single-cycle 40-bit loop
+     - Lane accumulator, the single-cycle 40-bit loop, and the bank write
+       data
+   * - ``nar1_``
+     - Normalizer, lane results narrowed to t, the squarer's input (with
+       ``narrow_``)
    * - ``red1_``, ``red2_``
      - Normalizer, squarer rows and sum of squares
    * - ``nrm1_``
@@ -1189,13 +1242,42 @@ listed below.
      - Mantissa rounding and seed lookup
    * - ``rsq2_``, ``rsq3_``
      - Newton multiplier, first and second half with rounding
+   * - ``scr1_``
+     - t read from the store (with ``read_``)
+   * - ``shf1_``
+     - t shifted by the exponent, and the copies of r (with ``scale_``)
    * - ``scl1_``, ``scl2_``
      - Scaling multiplier trees, then final add, rounding and saturation
 
-The own check stage_slack groups the endpoints by these prefixes and reports
+The own check stage_slack groups the endpoints by these names and reports
 the worst setup slack of each stage. The spread between the best and the
 worst stage must stay within 188 ps, which is 20% of the 941 ps period
-rounded down.
+rounded down. Every other register of the lanes and the normalizer belongs
+to one of the groups below, which the check reports with their worst slack
+but leaves out of the spread. A register of the lanes or the normalizer in
+no group fails the check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Group
+     - Registers
+   * - lane_in
+     - Lane input registers (``in_``)
+   * - lane_read
+     - Lane command ranks ahead of the narrowing, phase-weight lookup and
+       bank read (``stage2_``, ``stage3_``, ``lookup_phase``, ``early_``,
+       ``read_word``, ``bank_r``)
+   * - codeword
+     - Held codeword phases (``next_phases``, ``current_phases``,
+       ``scored_phases``)
+   * - store
+     - The normalizer's store of t
+   * - control
+     - Control of the squarer, the Newton steps and the scaling
+       (``group_count``, ``square_``, ``rsq_``, ``newton_``, ``scale_run``,
+       ``scale_pair``)
 
 Stages are cut by delay and not by operation. A first estimate from the slow
 Liberty put the seed lookup at about 110 ps of logic and the mantissa shift
