@@ -157,8 +157,10 @@ The findings are listed below.
      - A clock gate that is off blocks a synchronous reset, so the result
        registers can stay unknown.
      - Minor
-     - Each gate's enable includes its unit's reset. Registers never read
-       before written carry no reset.
+     - The only clock gates, the 16 slot gates of the snapshot receiver,
+       are enabled by their slot's write enable alone, which the reset
+       clears. The slot registers behind them are never read before written
+       and carry no reset.
      - own check xprop
    * - R1-9
      - ``cfg_rst_n`` can clear the request fields while the ``clk`` side
@@ -184,14 +186,20 @@ The findings are listed below.
      - The structural crossing check fails in ``shift`` through the reset
        bypass unless that mode has its own entry.
      - Minor
-     - The reset entry applies to ``func``, and ``shift`` has its own.
+     - The reset entry applies to ``func`` only. ``shift`` needs none,
+       because ``scan_en`` selects the scan input of every flop, so the
+       crossing search finds no functional path there, the reset bypass
+       included.
      - sign-off crossing check, own check scan_shift
    * - R1-13
      - Macro pins and output ports have no scan multiplexer, so ``shift``
        cannot be limited to scan paths.
      - Minor
-     - Every path is timed at 10 ns in ``shift``, and no exception removes
-       functional paths.
+     - Every path is timed at 10 ns in ``shift``. Only the hold checks
+       between ``clk`` and ``cfg_clk`` and from both reset pins are cut,
+       and those paths keep a bound of one shift period. No shift path runs
+       between the clocks, the cut paths end on flop data inputs that
+       ``scan_en`` deselects, and the tester holds the reset pins steady.
      - sign-off timing
    * - R1-14
      - The port driver was an RVT cell, while only LVT and SLVT views are
@@ -391,7 +399,8 @@ each with the run or check that covers it.
      - own check iteration_latency, own check stage_slack
    * - One magnitude unit in the quantizer, one search element every other
        cycle
-     - 51 cycles per search step, report latency 5,073 cycles at worst
+     - 51 cycles per search step, and a report latency of 5,071 cycles
+       with 16 search steps on both chains at eight iterations
      - bench run workload, bench run cases
    * - Cell count corrected from 50,000 to the first synthesis
      - 117,020 cells, outline 590 rows of 4,425 sites

@@ -151,6 +151,11 @@ The ports of ``beam_refine`` are listed below. The module has one parameter,
      - ``cfg_clk``
      - Read data, valid in the acknowledge cycle of a read, registered
 
+Either clock may run slower than its rated period, up to 10 ns, in any
+ratio, with the one rule for slow ``clk`` periods of section 7.2. The bound
+of section 5.2 holds at the rated periods. ``cfg_clk`` may be stopped while
+no register request is pending. The ``clk`` domain does not need it.
+
 In ``shift`` mode both clock pins carry the 10 ns test clock. Scan chain 0
 then shifts on ``cfg_clk`` and chains 1 to 7 on ``clk``.
 
@@ -197,9 +202,16 @@ registered, up to three further beats can be taken before it falls. They
 are held in the receiver and belong to the next set.
 
 The receiver has two snapshot buffers and absorbs one snapshot per 128
-``clk`` cycles in a sustained stream. Clearing CONTROL.enable while the
-first snapshot of a set is only partly received stops the stream until enable
-is set again, and the snapshot then continues.
+``clk`` cycles in a sustained stream. Beats that arrive while both buffers
+hold snapshots that the accumulation has not yet read out wait in a
+two-entry skid buffer. The receiver has room while that skid buffer can
+still hold every beat that may arrive. At most two beats are therefore taken
+while both buffers are full, and ``s_axis_tready`` returns to 1 as the skid
+buffer drains, once the accumulation has read out a buffer.
+
+Clearing CONTROL.enable while the first snapshot of a set is only partly
+received stops the stream until enable is set again, and the snapshot then
+continues.
 
 Framing
 -------
@@ -208,9 +220,13 @@ A snapshot is accepted when its eighth beat carries ``s_axis_tlast``. A
 snapshot with a misplaced or missing ``s_axis_tlast`` is discarded. A
 discarded snapshot is not counted towards the snapshot count, does not start
 a set and leaves the covariance unchanged. Each discard adds one to
-STATUS.frame_errors, which wraps from 255 to 0. ``s_axis_tready`` follows the
-rules of section 3.2 throughout, so discarded beats are taken at the normal
-rate. The cases are listed below.
+STATUS.frame_errors, which wraps from 255 to 0. A discard is counted within
+128 ``clk`` cycles of the transfer of the beat that decides it. The count
+comes that late only when the beat arrives while both snapshot buffers are
+full, because the beat then waits until the accumulation has read out a
+buffer (section 3.2). ``s_axis_tready`` follows the rules of section 3.2
+throughout, so discarded beats are taken at the normal rate. The cases are
+listed below.
 
 .. list-table::
    :header-rows: 1
@@ -465,8 +481,9 @@ The fields of SHIFT are listed below.
      - 0
      - Shift of chain 1, two's complement
 
-Both shifts are written when a set's last snapshot has been accumulated and
-hold their value until the next set reaches that point.
+Both shifts are written when a set's last snapshot has been accumulated,
+which is after the set's last beat and before its first result. They hold
+their value until the next set reaches that point.
 
 CODEBOOK_SIZE (release 1.2)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -609,7 +626,11 @@ The outcome of traffic during and across ``rst_n`` is listed below.
    * - Beats offered during ``rst_n``
      - Not taken, ``s_axis_tready`` is 0.
    * - Result due as ``rst_n`` falls
-     - Not output. ``res_valid`` and the result fields are 0.
+     - Output with its correct fields if it falls due up to edge 3 of the
+       assertion (*Beam refinement engine specification*, section 4.4).
+       The set is then abandoned, so the other chain's result may never
+       come. A result due after edge 3 is not output, and ``res_valid`` and
+       the result fields are 0.
    * - Register access finished before ``rst_n`` took effect
      - Acknowledged as usual, with its read data, even while ``rst_n`` is
        low.
@@ -637,15 +658,26 @@ register port is listed below.
 
    * - Traffic
      - Outcome
-   * - Request pending as ``cfg_rst_n`` falls
+   * - Request pending as ``cfg_rst_n`` falls, or first sampled at edge 0
+       or 1 of the assertion
      - It can still be acknowledged up to the third ``cfg_clk`` edge after
        the pin is first sampled low. Otherwise it
        is never acknowledged, although its access is completed on the
        ``clk`` side if it had reached it. The requester presents it again
        after the reset, and the block treats it as new. A repeated write
        stores the same value.
-   * - Request during ``cfg_rst_n``
-     - Ignored, ``reg_ack`` stays 0.
+   * - Request first sampled from edge 2 of the assertion until the reset
+       ends
+     - Ignored, also when it is lowered before the reset ends. ``reg_ack``
+       stays 0.
+
+Where the ``clk`` period is two thirds of the ``cfg_clk`` period or more, the
+``clk`` side can copy the fields of a request of the first row at edge 4 of
+the assertion or later, when a request presented during the reset may
+already have replaced them. The requester must then keep ``reg_req`` at 0,
+or the fields of the pending request unchanged, until ``cfg_rst_n`` has
+ended. Otherwise the request presented during the reset can be performed in
+place of the pending one, without an acknowledge.
 
 Reset of both domains
 ---------------------
@@ -653,13 +685,17 @@ Reset of both domains
 When both resets are asserted, the outcomes of sections 7.1 and 7.2 apply
 together. At power-up both resets must be asserted together, because the
 ``clk`` side's acknowledge level has no reset and is cleared through the
-handshake. A pending request is not acknowledged and is not performed again.
-A pending register write is lost with the reset of the registers. A pending
-codebook write is stored if it had finished before ``rst_n`` took effect and
-is lost otherwise, so the requester writes it again. The resets may be
-released in either order once each has met its minimum length. If ``cfg_rst_n`` is released first, a request
-is taken and waits until ``rst_n`` has ended. If ``rst_n`` is released first,
-the stream stays stopped until CONTROL.enable is written.
+handshake. A pending request that has not been acknowledged by edge 3 of the
+assertion of ``cfg_rst_n`` is never acknowledged. If ``rst_n`` is still low
+at that edge, the request is not performed after the reset. A pending
+register write is then lost with the reset of the registers, and a pending
+codebook write is stored only if it had finished before ``rst_n`` took
+effect, so the requester writes it again. If ``rst_n`` ends before that
+edge, the request can still be performed after ``rst_n`` ends, as in
+section 7.1. The resets may be released in either order once each has met
+its minimum length. If ``cfg_rst_n`` is released first, a request is taken
+and waits until ``rst_n`` has ended. If ``rst_n`` is released first, the
+stream stays stopped until CONTROL.enable is written.
 
 First access after a reset
 --------------------------

@@ -590,8 +590,9 @@ Report latency
 
 The report latency is counted from the cycle in which the last beat of a
 set's last snapshot is accepted to the cycle in which the second result is
-output. At eight iterations it must stay within 6,000 cycles. The worst case
-is budgeted below, without the fill of the pipelines between phases.
+output. At eight iterations it must stay within 6,000 cycles. It is
+budgeted below for eight iterations and 16 search steps on each chain,
+without the fill of the pipelines between phases.
 
 .. list-table::
    :header-rows: 1
@@ -620,12 +621,12 @@ is budgeted below, without the fill of the pipelines between phases.
      -
      - 5,013
 
-In release 1.2 the worst case is 264 + 1,057 + 2 x 16(``groups`` + 1) +
-10 + 1,632 + 2 cycles: 5,013 at ``groups`` = 63 and 2,997 at ``groups`` =
-0. Only the correlation term depends on ``groups``, so a set whose best
-codeword lies in group 0 on both chains, and whose local search is therefore
-the same, reports 2 x 16 x 63 = 2,016 cycles sooner at ``groups`` = 0 than at
-63.
+In release 1.2 the budget is 264 + 1,057 + 2 x 16(``groups`` + 1) + 10 +
+1,632 + 2 cycles, which is 5,013 at ``groups`` = 63 and 2,997 at
+``groups`` = 0. Only the correlation term depends on ``groups``, so a set
+whose best codeword lies in group 0 on both chains, and whose local search is
+therefore the same, reports 2 x 16 x 63 = 2,016 cycles sooner at
+``groups`` = 0 than at 63.
 
 The measured report latencies are listed below.
 
@@ -648,10 +649,13 @@ The measured report latencies are listed below.
      - 5,738
 
 The workload figure is the bench figure ``report_cycles``, and the same run
-measures one snapshot per 128 cycles (``snapshot_cycles``). The worst case
-leaves 929 cycles of the limit. At 16 iterations the limit does not apply.
-With 16 search steps on both chains there, the latency would be about
-5,071 + 8 x 128 = 6,095 cycles.
+measures one snapshot per 128 cycles (``snapshot_cycles``). The cases at
+eight iterations stay within the 6,000-cycle limit, those with 16 search
+steps on both chains by 929 cycles. These figures are measurements of the
+cases named and not a bound for every input. At 16 iterations the limit does
+not apply. Eight more iterations per chain add 8 x 128 = 1,024 cycles, so
+the cases with 16 search steps on both chains would take about 5,071 +
+1,024 = 6,095 cycles at 16 iterations.
 
 Clocks, resets and modes
 ========================
@@ -692,8 +696,10 @@ these copies, with three exceptions. The synchronizer stages and the datapath
 registers whose value is never read before it is written carry no reset. The
 bridge's request fields, read data and acknowledge level follow the handshake
 instead (section 4.3). No flop has an asynchronous reset, so every flop
-apart from the synchronizers can be a scan flop. A clock gate's enable
-includes its unit's reset, so that gated registers see the reset.
+apart from the synchronizers can be a scan flop. The only clock gates are the
+16 slot gates of the snapshot receiver. Each is enabled by its slot's write
+enable alone, a register that the reset clears, and the slot registers
+behind the gates carry no reset.
 
 Effect of each reset
 --------------------
@@ -709,7 +715,8 @@ the ports is given in *Beam refinement engine interface*, section 7.
    * - Reset
      - Effect
    * - ``rst_n``
-     - The set in progress is abandoned and gives no result. The snapshot
+     - The set in progress is abandoned and gives no result after edge 3
+       of the assertion (section 4.4). The snapshot
        buffers are emptied. CONTROL, STATUS and SHIFT, and in release 1.2
        CODEBOOK_SIZE, return to their reset values, and the result outputs
        return to 0. Covariance and codebook contents are kept, and the first
@@ -803,12 +810,20 @@ The block has two modes, which are listed below.
      - Scan shift at 100 MHz
 
 In ``shift`` every path is timed at 10 ns, because macro pins and output
-ports have no scan multiplexer in front of them. No exception removes
-functional paths in that mode. Capture is exercised by the scan shift
-simulation and is not a signed-off mode. In ``test_mode`` each reset
-synchronizer is bypassed so that its pin drives the reset directly. The
-clock-crossing entry for the reset applies to ``func``, and ``shift`` has an
-entry of its own for the bypass.
+ports have no scan multiplexer in front of them. Only the hold checks of the
+paths between ``clk`` and ``cfg_clk`` and of the paths from both reset pins
+are cut, and those paths keep a bound of one shift period. The cuts are safe
+because chain 0 holds only ``cfg_clk`` flops and chains 1 to 7 only ``clk``
+flops, so no shift path runs between the clocks. The cut paths end on flop
+data inputs, which ``scan_en`` deselects, and the tester holds both reset
+pins steady through shift. Capture is exercised by the scan shift simulation
+and is not a signed-off mode.
+
+In ``test_mode`` each reset synchronizer is bypassed so that its pin drives
+the reset directly. The sign-off configuration has one clock-crossing entry
+for the resets, which applies to ``func``. ``shift`` needs none, because
+``scan_en`` selects the scan input of every flop, so the crossing search
+finds no functional path in that mode, the bypassed resets included.
 
 Scan and clock gating
 ---------------------
@@ -1351,7 +1366,7 @@ The figures measured so far against these targets are listed below.
    * - Report latency, workload
      - 4,663 cycles
      - Bench run workload
-   * - Report latency, worst case at eight iterations
+   * - Report latency, 16 search steps on both chains, eight iterations
      - 5,071 cycles
      - Bench run cases
    * - Power iteration
