@@ -134,20 +134,25 @@ sign-off run extracted from it. They are listed below.
        sign-off command, so they are read where that command is installed.
    * - Stage-slack report
      - ``stage_slack.rpt``
-     - Worst setup slack of each stage of the multiply, reduction and
-       reciprocal-square-root pipeline at SS, and their spread against
-       188 ps, from the own check stage_slack
+     - Worst setup slack of each stage of *Beam refinement engine
+       specification*, section 6.6, at SS, and their spread against 188 ps,
+       from the own check stage_slack. Release 1.1's report (V6) left out
+       the lane's operand and digit registers and the normalizer's narrow,
+       store-read and shift registers.
    * - Fanout report
      - ``fanout.rpt``
-     - Loads after routing of every register that feeds the lane operands
-       or the sequencer's enables, against 24, from the own check fanout
+     - Loads after routing, against 24, of the registers in the three sets
+       of *Beam refinement engine specification*, section 6.5, from the own
+       check fanout. Release 1.1's report (V6) covered only the lane
+       registers and the per-lane copies of the vector file and the
+       sequencer.
 
 How the views are made
 ----------------------
 
 ``make views`` reads the routed database as the last sign-off run wrote
-it, with the parasitics that run extracted from it (``build/signoff/eco``
-when the ECO has run, ``build/signoff/beam_refine`` otherwise), and takes
+it, with the parasitics that run extracted from it
+(``build/signoff/beam_refine``), and takes
 the GDS from the flow. The sign-off copy is read because the tree builder
 escapes the slashes in the names of 144 clock buffers behind the snapshot
 slots' gates and sign-off writes them plain, so the parasitics, read with
@@ -240,7 +245,8 @@ is kept in ``build/flow/views/logs``.
    * - ``checks/stage_slack.tcl``
      - The stage-slack spread against 188 ps, with the SS parasitics
    * - ``checks/fanout.tcl``
-     - The loads of every operand and enable register against 24
+     - The loads of the registers of *Beam refinement engine
+       specification*, section 6.5, against 24
 
 Timing model tolerance
 ----------------------
