@@ -672,6 +672,16 @@ that the stage does not give. Each run has a record in this folder.
      - \-
      - \-
      - ``e8_eco.rst``
+   * - K2
+     - fanout and stage-slack checks at full scope on a synthesis of
+       release 1.1's RTL, both failed as expected
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``k2_check_scope.rst``
 
 Area is cells and macros. P1 holds ideal clocks and placement parasitics, and
 its hold figure is before hold repair. I1 and P6 to P8 hold ideal clocks and
