@@ -1209,15 +1209,17 @@ stage before so that it keeps the cycle of the register it replaces:
    * - Search element
      - 16 (one-hot)
      - the phase of one element of the local search
-   * - Chain of a diagonal value
-     - 4
-     - 8 bits of the largest value it is compared with
    * - Correlation phase
      - 1
      - the codebook reads, issues and correlation counter, apart from the
        phase register
+   * - Iteration phase
+     - 1
+     - the iteration issue, apart from the phase register
 
-Synthesis keeps all copies and does not merge them. The vector file's select
+The largest diagonal of each chain is found as a running maximum over that
+chain's diagonal writes, so the comparison needs no chain select. Synthesis
+keeps all copies and does not merge them. The vector file's select
 registers feed its per-lane copy registers rather than the lanes, so they are
 in none of the three sets and their loads are not judged.
 

@@ -211,10 +211,11 @@ module sequencer
   logic [3:0]  corr_swap_slot;
   logic [9:0]  read_slot;
   logic        corr_active;
+  logic        iter_active;
 
   assign acc_advance    = (phase == PHASE_ACCUMULATE) & (issued_count != set_count)
                         & ((position != 7'd0) | buffer_ready);
-  assign iter_go        = (phase == PHASE_ITERATE) & ((position != 7'd0) | vector_ready[chain]);
+  assign iter_go        = iter_active & ((position != 7'd0) | vector_ready[chain]);
   assign corr_slot      = 4'(corr_time - 11'(CORR_ISSUE_OFFSET));
   assign corr_swap_slot = 4'(corr_time - 11'(CORR_ISSUE_OFFSET - 1));
   assign corr_issue     = corr_active & (corr_time >= 11'(CORR_ISSUE_OFFSET))
@@ -540,40 +541,29 @@ module sequencer
     end
   end
 
-  // The comparison reads the largest value of the event's chain through
-  // copies of the event's chain bit, made from its next value, one per
-  // LARGEST_SLICE_W bits, so that no copy drives more than 24 loads.
-  localparam int LARGEST_SLICE_W = 8;
-  localparam int LARGEST_COPIES  = COV_W / LARGEST_SLICE_W;
+  // A running maximum over the events of one chain needs no chain select.
+  // Chain 0's maximum is kept when chain 1's first event arrives, and chain
+  // 1's is the running maximum itself once the set's last event is in.
+  logic [COV_W-1:0]  run_value;
+  logic [ELEM_W-1:0] run_index;
+  logic [COV_W-1:0]  chain0_value;
+  logic [ELEM_W-1:0] chain0_index;
 
-  logic [COV_W-1:0] largest_current;
-
-  for (genvar k = 0; k < LARGEST_COPIES; k++) begin : g_largest_copy
-    (* keep *) logic copy_chain;
-
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        copy_chain <= 1'b0;
-      end else begin
-        copy_chain <= diag_event_next[4];
+  always_ff @(posedge clk) begin
+    if (diag_any) begin
+      if ((diag_event[3:0] == 4'd0) | (diag_value > run_value)) begin
+        run_value <= diag_value;
+        run_index <= diag_event[3:0];
       end
-    end
-
-    assign largest_current[k*LARGEST_SLICE_W +: LARGEST_SLICE_W] =
-      copy_chain ? largest[1][k*LARGEST_SLICE_W +: LARGEST_SLICE_W]
-                 : largest[0][k*LARGEST_SLICE_W +: LARGEST_SLICE_W];
-  end
-
-  for (genvar c = 0; c < CHAINS; c++) begin : g_largest
-    always_ff @(posedge clk) begin
-      if (diag_any && diag_event[4] == 1'(c)) begin
-        if ((diag_event[3:0] == 4'd0) | (diag_value > largest_current)) begin
-          largest[c]       <= diag_value;
-          largest_index[c] <= diag_event[3:0];
-        end
+      if (diag_event == 5'd16) begin
+        chain0_value <= run_value;
+        chain0_index <= run_index;
       end
     end
   end
+
+  assign largest       = {run_value, chain0_value};
+  assign largest_index = {run_index, chain0_index};
 
   // ---------------------------------------------------------------------------
   // Shift
@@ -659,10 +649,23 @@ module sequencer
     end
   end
 
-  // The copy agrees with phase in every cycle out of reset
+  // iter_active is 1 exactly while phase is PHASE_ITERATE, for the same
+  // reason.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      iter_active <= 1'b0;
+    end else if (phase == PHASE_START && start_step) begin
+      iter_active <= 1'b1;
+    end else if (iter_go && position == 7'd63 && chain && iteration == {1'b0, set_iterations}) begin
+      iter_active <= 1'b0;
+    end
+  end
+
+  // The copies agree with phase in every cycle out of reset
   always_ff @(posedge clk) begin
     if (!rst) begin
       assert (corr_active == (phase == PHASE_CORRELATE));
+      assert (iter_active == (phase == PHASE_ITERATE));
     end
   end
 

@@ -56,7 +56,14 @@ slice::
     fanout: PASS worst 24 loads <= 24 at u_sequencer.g_take_copy[0].copy_take$_DFF_P_/QN over 3924 registers
 
 With no margin left for the flow's repair, the slice was cut to 6 bits (33
-copies) before the layout run. The stage check on that synthesis found every
+copies). The flow's synthesis of that RTL then put the chain bit of the
+diagonal event counter at 78 loads (it had 6 in the synthesis before):
+ABC spread it into the write enable of every bit of the two largest-value
+registers, behind the late comparison. The per-chain registers and their
+copies were replaced by a running maximum of the current chain, which needs
+no chain select, and the iteration phase got a register of its own as the
+correlation phase had (``iter_active``). The sequencer's largest load in its
+own synthesis was then 21, on the shift phase. The stage check on that synthesis found every
 register of the lanes and the normalizer in a group, and a spread of
 334.8 ps between ``nar1`` (250.2 ps) and ``scr1`` (585.0 ps).
 
