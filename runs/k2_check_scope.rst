@@ -67,9 +67,11 @@ own synthesis was then 21, on the shift phase. The stage check on that synthesis
 register of the lanes and the normalizer in a group, and a spread of
 334.8 ps between ``nar1`` (250.2 ps) and ``scr1`` (585.0 ps).
 
-The two assertions that the copies brought were each seen to fail once on a
+The three assertions that the copies brought were each seen to fail once on a
 copy of the RTL made wrong on purpose, in a bench run (``signoff run
---only design,bench``) of that copy:
+--only design,bench``) of that copy. The copies were of the RTL of commit
+dea6afe, and for ``iter_active`` of the commit that added it, so the line
+numbers are theirs:
 
 .. list-table::
    :header-rows: 1
@@ -79,6 +81,10 @@ copy of the RTL made wrong on purpose, in a bench run (``signoff run
      - Output
    * - ``corr_active`` cleared one cycle early
      - ``%Error: sequencer.sv:665: Assertion failed in
+       beam_refine_tb.dut.u_sequencer``, every run failed
+   * - ``iter_active`` cleared after chain 0's last row of the last
+       iteration
+     - ``%Error: sequencer.sv:668: Assertion failed in
        beam_refine_tb.dut.u_sequencer``, every run failed
    * - take copy 3 made from the take line's stage two before
      - ``%Error: normalizer.sv:883: Assertion failed in
