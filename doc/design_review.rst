@@ -61,11 +61,14 @@ the names used in the findings.
      - Four-state Icarus run in which no control output may be unknown after
        reset
    * - own check stage_slack
-     - Worst setup slack of each pipeline stage and their spread, after
-       placement and after routing
+     - Worst setup slack of each pipeline stage of *Beam refinement engine
+       specification*, section 6.6, and their spread, after placement and
+       after routing. Every other register of the lanes and the normalizer
+       is in a reported group outside the spread.
    * - own check fanout
-     - Loads of every operand and enable copy register on the routed
-       netlist
+     - Loads of the lane operand registers, every sequencer register and
+       every register that reaches a lane input through logic, on the
+       routed netlist
    * - own check vt_mix
      - Share of SLVT cells in the final netlist
    * - own check scan_shift
