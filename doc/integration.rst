@@ -64,6 +64,10 @@ below.
    * - E8
      - Release 1.2: the first CODEBOOK_SIZE ECO (``make eco``) on a copy of
        R6, which failed in its detailed route
+   * - R7
+     - Routed database of the RTL with the register copies and stage names
+       (commit 456717d), not released, and its sign-off run, which ended in
+       ``SIGNOFF PASS``
 
 R5 reproduced R4 exactly: its layout picture is the same file, and every
 figure of its sign-off run equals X7's. The figures that cite R4, X7 and L1
@@ -82,6 +86,13 @@ sequencer, the quantizer and the register port. Software that never writes
 0x003 sees release 1.1's behaviour, and a read of 0x003 returns 63 after
 reset instead of 0. Release 1.2 is not signed off, and no view of it has
 been written, so every figure below is release 1.1's.
+
+R7 lays out the RTL that follows release 1.1 with register copies of the
+sequencer's wide selects and with stage names. Its outline, pin sides and M7
+reservation pass the own floorplan check as release 1.1's do, and its
+interface and function are release 1.1's. It is not released, its views have
+not been written and its pins have not been compared with release 1.0's
+listing, so the figures below stay those of release 1.1.
 
 Views
 =====

@@ -1378,21 +1378,23 @@ The figures measured so far against these targets are listed below.
      - 5 to 6 ``cfg_clk`` cycles
      - Bench run regs
    * - Cells, synthesized
-     - 102,686
-     - Sign-off run of R5
+     - 103,212
+     - Sign-off run of R7
    * - Utilization at the floorplan
-     - 53.25%
-     - Run R5
+     - 53.45%
+     - Run R7
    * - Setup and hold slack, worst corner, ``func``
-     - +8.5 ps, +8.0 ps
-     - Sign-off run of R6
+     - +13.3 ps, +12.3 ps
+     - Sign-off run of R7
    * - Power, workload at TT
-     - 87.6 mW
-     - Sign-off run of R6
+     - 87.7 mW
+     - Sign-off run of R7
    * - Static IR drop
      - 1.42%
-     - Sign-off run of R6
+     - Sign-off run of R7
+   * - Stage-slack spread, largest register fanout
+     - 185.2 ps, 23 loads
+     - Own checks stage_slack and fanout on R7
 
-Stage slack, fanout and the Vt share are reported by the own checks
-stage_slack, fanout and vt_mix. Their latest figures, and the placed cell
-count, are given in the project's run records.
+The Vt share is reported by the own check vt_mix. Its latest figure, and the
+placed cell count, are given in the project's run records.

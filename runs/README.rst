@@ -682,6 +682,34 @@ that the stage does not give. Each run has a record in this folder.
      - \-
      - \-
      - ``k2_check_scope.rst``
+   * - R7
+     - detailed route, GDS, RTL with the register copies and stage names
+     - +13.3
+     - 0
+     - +12.3
+     - 0
+     - 0
+     - 19,029
+     - ``r7_rebuild.rst``
+   * - X14
+     - whole sign-off run of R7, ``SIGNOFF PASS``
+     - +13.3
+     - 0
+     - +12.3
+     - \-
+     - 0
+     - 19,029
+     - ``r7_rebuild.rst``
+   * - V7
+     - stage-slack and fanout reports of the views on R7 (185.2 ps, 23
+       loads)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``r7_rebuild.rst``
 
 Area is cells and macros. P1 holds ideal clocks and placement parasitics, and
 its hold figure is before hold repair. I1 and P6 to P8 hold ideal clocks and
@@ -707,4 +735,6 @@ E8 holds the ECO session's figures after its repair, setup over every
 endpoint and hold over the touched pins, with sign-off's parasitics of R6
 and global-route estimates for the changed nets, and the router's
 violations at the end of its third route. E8a, E8 and X13 are of release 1.1's
-RTL with the release 1.2 patch.
+RTL with the release 1.2 patch. R7 and X14 hold sign-off's figures with
+extracted parasitics and are of the RTL with the register copies and stage
+names (commit 456717d); K2 is of release 1.1's RTL.
