@@ -710,6 +710,15 @@ that the stage does not give. Each run has a record in this folder.
      - \-
      - \-
      - ``r7_rebuild.rst``
+   * - I8
+     - continuous integration at c3eba99, 23 min 1 s on an idle machine
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``ci_timing.rst``
 
 Area is cells and macros. P1 holds ideal clocks and placement parasitics, and
 its hold figure is before hold repair. I1 and P6 to P8 hold ideal clocks and

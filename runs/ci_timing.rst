@@ -203,3 +203,14 @@ its bench (14 of 14 items, 10 runs) are about 2.5 min. Synthesis took
 database again equals R5's (SHA-1 3dca533a8b1e), so the layout branch's
 extra time is the machine's load. The test was not timed on an idle
 machine.
+
+I8: the test without the release 1.2 patch
+==========================================
+
+I8 is the test command at commit c3eba99, where the RTL branch no longer
+runs the patched copy and the RTL carries the register copies of R7. It
+ran by ``.ci/run`` on a fresh clone with an empty home folder, on an
+otherwise idle machine, and passed in 23 min 1 s::
+
+    ci: rtl branch passed after 721 s
+    ci: layout branch passed after 1380 s
